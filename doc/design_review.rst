@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it. They worked concrete cases through the plan and reported only faults
+they could show. A second review of the plan added the cases SR-1 to SR-3.
+Each fault below is fixed in the specification, and the last column names
+the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Weight words are lane-sliced over four banks and the macros have no
+       write mask, so committing one word rewrote whole rows and kept only
+       the last word of each row.
+     - high
+     - A 256-bit staging register collects one bank row. The WEIGHT window
+       addresses bank, row and part, and part 7 commits the row.
+     - ``weights`` (overwriting SRAM models, every written row read back);
+       ``workload`` (all masks bit-exact)
+   * - DR-2
+     - E1 needs the features of frames t, t-1 and t-2, but only two frames
+       were stored and frame t overwrote t-2 before E1 read it.
+     - high
+     - Current features go to bank A, aux 0 keeps two history slots, and the
+       copy step overwrites t-2 only after E1.
+     - ``workload`` (three operation frames bit-exact, one frame with an
+       impulse-like feature)
+   * - DR-3
+     - The 24 x 16 conditioning multiply and 40-bit add needed about 975 ps
+       at SS, over the period before any wire.
+     - high
+     - Four conditioning stages.
+     - synthesis and placed timing at SS (runs/)
+   * - DR-4
+     - Synchronous resets did not reach registers behind closed clock
+       gates, so gated flops kept X and stale bins after a reset.
+     - high
+     - Every clock gate is enabled while its domain is in reset.
+     - ``reset_compute`` (reset during south output with south_ready low);
+       four-state simulation
+   * - DR-5
+     - Conditioning coefficients could leave the accumulators only through
+       INT8 saturation, and their own drain used unknown coefficients.
+     - medium
+     - Coefficient mode: unity scale, zero shift, own shift, 16-bit
+       saturation.
+     - ``workload`` (scales beyond 127 read back over the register port)
+   * - DR-6
+     - A lane parameter tied to the channel count changed the network.
+     - medium
+     - The network is fixed and the lane count stays 32.
+     - ``workload`` frame figures; first synthesis cell count (runs/)
+   * - DR-7
+     - With scan_en fixed in both modes, capture and the scan enable's own
+       paths were timed nowhere.
+     - medium
+     - Shift mode holds only test_mode; scan_en is a timed input there.
+     - sign-off timing in shift at SS and FF
+   * - DR-8
+     - The pass-through was in the compute reset domain, so a reset in
+       mid-frame starved every instance east of it.
+     - medium
+     - The pass-through has no reset. The input stage arms on the first
+       west_last after reset.
+     - ``reset_compute`` (reset at bin 40 for 20 cycles, all 128 bins pass)
+   * - DR-9
+     - With clk stopped during rst_n, the acknowledge and south_valid kept
+       stale values and the handshake hung.
+     - medium
+     - The synchronizer output forces both low at once.
+     - ``clock_stopped``; four-state simulation
+   * - DR-10
+     - No clock tap served the southwest band, which sat 126 um from the
+       nearest tap.
+     - medium
+     - A fifth tap for the west south band, length-matched branches.
+     - clock tree run at SS (insertion, skew, port register latency)
+   * - DR-11
+     - Three equal channels overfilled the lane channels beside 1,046 M4
+       pins each.
+     - medium
+     - Lane channels 31.5 um, activation channel 16.5 um.
+     - global placement and global route density per channel (runs/)
+   * - SR-1
+     - Enrollment ran the encoder through the conditioning array with
+       coefficients that did not exist yet or belonged to the previous
+       talker, so the same frames gave different embeddings.
+     - high
+     - Enrollment runs every layer in neutral mode. Coefficients carry a
+       valid flag, and operation falls back to neutral mode without them.
+     - ``workload`` (second enrollment of the same frames gives the same
+       embedding); ``operate`` case (neutral without enrollment)
+   * - SR-2
+     - The reset synchronizer's asynchronous edge reached synchronous
+       resets and clock-gate enables untimed, so a reset near a clock edge
+       could write a staged row to row 0 or shorten a gated clock pulse.
+     - high
+     - Two plain flip-flops delay the synchronizer output into the
+       synchronous reset. Only south_valid and the acknowledge see the
+       direct output.
+     - sign-off crossings (reset scheme); ``reset_compute``
+   * - SR-3
+     - GRU state and feature history in SRAM had no defined start, so the
+       first frames after power-up or reset read random state.
+     - high
+     - Valid flags for both history slots and both GRU states, cleared by
+       reset and by each enrollment command. Reads of invalid data return
+       zero.
+     - ``reset_compute`` (frames after reset match the model started from
+       zero, with SRAMs starting random)
+
+The review also checked, and found to close: the outline of about 246 x 164
+um, the pin counts per edge (west 34, east 34, south 55, north 84), the
+weight-word and cycle table, the accumulator range, the weight and
+activation bandwidth, and the port setup budgets.

@@ -1,0 +1,613 @@
+Nyeri-TSE specification
+=======================
+
+Nyeri-TSE is a target-speaker extraction engine hardened as one ASAP7 block,
+``nyeri_tse``, closed flat at 1.06 GHz. The headset SoC places four copies in
+a row, one per enrolled talker. A stream of 128-bin complex spectra enters
+each copy on its west edge and leaves unchanged on its east edge for the next
+copy. Each copy computes an 8-bit mask for every bin of a frame and sends the
+masked spectrum south on a valid/ready stream.
+
+The ports and registers are specified in the interface document
+(*Nyeri-TSE interface*). This document gives the function, the arithmetic,
+the memories, the sequencing, the resets and the physical plan. Every
+arithmetic rule below is implemented bit-exactly by the reference model
+(``model/nyeri_model.py``), which writes the expected outputs that the
+testbench compares against.
+
+Data flow
+---------
+
+A frame is 128 bins, one bin a cycle, each bin a 16-bit real part and a
+16-bit imaginary part. A frame arrives every 4 ms.
+
+- The input stage registers every bin and forwards it to the east output
+  register. The pass-through takes exactly 3 ``clk`` cycles.
+- When the engine accepts a frame, the input stage stores the raw bins in
+  aux 0 and converts each bin to an INT8 complex feature in activation
+  bank A.
+- The sequencer runs the network layer by layer on the 32-lane MAC array.
+  Every layer's accumulators drain through the conditioning array, eight a
+  cycle, into the other activation bank or into the GRU gate unit.
+- In operation, the mask head gives one unsigned 8-bit mask a bin, and the
+  mask applier streams the 128 masked bins south.
+- In enrollment, the encoder output is pooled, projected to 128 values and
+  summed over the enrolled frames. A finish command normalizes the sums into
+  the INT8 embedding and generates the conditioning coefficients from it.
+
+Number formats and rounding
+---------------------------
+
+All values are two's complement integers unless stated. Two operators are
+used throughout.
+
+``rne(x, s)``
+  For ``s = 0`` the result is ``x``. For ``s >= 1`` it is ``x / 2**s``
+  rounded to the nearest integer, ties to the even integer. With
+  ``q = x >> s`` (arithmetic, floor) and ``r = x - (q << s)``, the result is
+  ``q + 1`` when ``r > 2**(s-1)``, or when ``r == 2**(s-1)`` and ``q`` is
+  odd, and ``q`` otherwise.
+
+``satN(x)``
+  ``x`` clamped to ``[-2**(N-1), 2**(N-1) - 1]``. ``usat8`` clamps to
+  ``[0, 255]``.
+
+Network
+-------
+
+The network is fixed: 16 complex channels, 128 bins, GRU hidden size 8. A
+weight word is 32 signed bytes, byte ``l`` belonging to MAC lane ``l``. The
+weight image holds 1,024 words, of which 1,001 are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kind
+     - words
+     - first word
+     - shift field
+   * - E1
+     - complex conv, input channels 0, 8, 9, 3 bin taps
+     - 9
+     - 0
+     - LAYER_SHIFT 0
+   * - E2 to E15
+     - complex conv, 16 to 16 channels, 3 bin taps
+     - 48 each
+     - 9 + 48 (n - 2)
+     - LAYER_SHIFT n - 1
+   * - GRU 1
+     - 32 inputs and 8 hidden, per bin
+     - 40
+     - 681
+     - LAYER_SHIFT 15
+   * - GRU 2
+     - 8 inputs and 8 hidden, per bin
+     - 16
+     - 721
+     - LAYER_SHIFT 16
+   * - mask head
+     - 8 to 1, per bin
+     - 8
+     - 737
+     - LAYER_SHIFT 17
+   * - projection
+     - 32 pooled values to 128
+     - 128
+     - 745
+     - LAYER_SHIFT 18
+   * - coefficient generator
+     - 128 embedding values to 16 scales and 16 shifts
+     - 128
+     - 873
+     - LAYER_SHIFT 19
+
+Words 1,001 to 1,023 are unused.
+
+Activation maps
+~~~~~~~~~~~~~~~
+
+An activation map holds 16 complex channels for 128 bins, as INT8. Lane
+``l = 2c + p`` carries channel ``c``, real part for ``p = 0`` and imaginary
+part for ``p = 1``. Byte ``n = 32 b + l`` of a map (bin ``b``) lies in row
+``n >> 4`` of the activation bank, at bits ``8 (n & 15) + 7 : 8 (n & 15)``.
+Bin ``b`` therefore fills rows ``2b`` (channels 0 to 7) and ``2b + 1``
+(channels 8 to 15).
+
+E1 reads three complex channels from bank A: channel 0 holds the features of
+the current frame t, channel 8 those of frame t-1 and channel 9 those of
+frame t-2. The other channels of E1's input map are zero.
+
+Feature conversion
+~~~~~~~~~~~~~~~~~~
+
+For every accepted bin with real part ``re`` and imaginary part ``im``,
+the feature is ``(sat8(rne(re, F)), sat8(rne(im, F)))`` with ``F`` from
+FEAT_SHIFT.
+
+MAC step
+~~~~~~~~
+
+Every layer is a sequence of positions. A position clears the 32
+accumulators and then runs a fixed list of steps. A step broadcasts one
+activation byte ``a`` to all lanes, and every lane adds one product:
+
+- phase 0: ``acc[l] = sat24(acc[l] + W[w][l] * a)``
+- phase 1, even ``l``: ``acc[l] = sat24(acc[l] - W[w][l + 1] * a)``
+- phase 1, odd ``l``: ``acc[l] = sat24(acc[l] + W[w][l - 1] * a)``
+
+``W[w][l]`` is byte ``l`` of word ``w``. Saturation applies at every step,
+so the order of steps is part of the function.
+
+Complex convolution (E1 to E15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layer has a list of input channels (``0, 8, 9`` for E1, ``0`` to ``15``
+for the others, ``C`` entries) and writes all 16 output channels. For every
+output bin ``b`` from 0 to 127, one position runs:
+
+.. code-block:: text
+
+   for k in 0, 1, 2:                       # bin tap, input bin b + k - 1
+     for i in 0 .. C-1:
+       w = first_word + k*C + i
+       x = input[channel i of the list][bin b + k - 1]   # zero outside 0..127
+       step(w, phase 0, a = x.re)
+       step(w, phase 1, a = x.im)
+
+This is the complex product: output channel ``c`` gets
+``(wr*xr - wi*xi) + j (wi*xr + wr*xi)`` with ``wr`` in lane ``2c`` and
+``wi`` in lane ``2c + 1``.
+
+Requantization
+~~~~~~~~~~~~~~
+
+The conditioning array turns each accumulator into an output value. For a
+layer with shift field ``R``:
+
+- neutral mode: ``y = sat8(rne(acc, R))``
+- conditioned mode, lane ``l`` of channel ``c = l >> 1``:
+  ``y = sat8(rne(acc * S[c], R + 8) + T[c])``, with the 16-bit scale ``S``
+  (256 is unity) and the 16-bit shift ``T``
+- coefficient mode: ``y = sat16(rne(acc, R))``
+
+Neutral mode equals conditioned mode with ``S = 256`` and ``T = 0``.
+
+An encoder layer ``En`` is conditioned only in an operation frame, only when
+bit ``n - 1`` of COND_MASK is set, and only while the coefficients are valid
+(STATUS.coef_valid). Every other layer output uses neutral mode, except the
+coefficient generator, which uses coefficient mode.
+
+Piecewise-linear functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an INT8 input ``x`` with ``a = |x|`` (0 to 128):
+
+- ``sig(x)``: ``p = 2a`` for ``a < 32``, ``a + 32`` for ``a < 96``, else
+  128. The result is ``min(128 + p, 255)`` for ``x >= 0`` and ``128 - p``
+  otherwise, an unsigned 8-bit value where 256 would be one.
+- ``tanh(x)``: ``t = 4a`` for ``a < 16``, ``2a + 32`` for ``a < 48``, else
+  127, then ``t = min(t, 127)``. The result is ``t`` for ``x >= 0`` and
+  ``-t`` otherwise, where 128 would be one.
+
+GRU layers
+~~~~~~~~~~
+
+GRU 1 runs one position for each bin ``b``. Its inputs are the 32 bytes
+``x[j]`` of E15's output at bin ``b`` (lane order) and the 8 bytes
+``h[k]`` of the GRU 1 state of bin ``b``.
+
+.. code-block:: text
+
+   for j in 0 .. 31: step(681 + j, phase 0, a = x[j])
+   for k in 0 .. 7:  step(713 + k, phase 0, a = h[k])
+   v[l] = sat8(rne(acc[l], R))              # neutral mode, l = 0 .. 31
+   for k in 0 .. 7:
+     z     = sig(v[k])
+     r     = sig(v[8 + k])
+     n_in  = sat8(v[16 + k] + rne(r * v[24 + k], 8))
+     n     = tanh(n_in)
+     h'[k] = sat8(rne(z * h[k] + (256 - z) * n, 8))
+
+So lanes 0 to 7 carry the update gate, 8 to 15 the reset gate, 16 to 23 the
+candidate's input part and 24 to 31 its recurrent part. The new state
+``h'`` replaces the GRU 1 state of bin ``b``.
+
+GRU 2 is the same with 8 inputs: ``x[k] = h'[k]`` of GRU 1 (words 721 to
+728) and its own state (words 729 to 736).
+
+Mask head and mask applier
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bin ``b`` the mask head runs ``step(737 + k, phase 0, a = h2[k])``
+for ``k`` from 0 to 7, with ``h2`` the new GRU 2 state of that bin. Only
+lane 0 is used: ``m[b] = sig(sat8(rne(acc[0], R)))``.
+
+The mask applier sends bin ``b`` south as
+``(sat16(rne(re * m[b], 8)), sat16(rne(im * m[b], 8)))``, packed as on the
+west input, where ``re`` and ``im`` are the raw input bin.
+
+Enrollment
+~~~~~~~~~~
+
+An enrollment frame runs E1 to E15 in neutral mode and then:
+
+.. code-block:: text
+
+   pool[j] = sat8(rne(sum over b of E15[b][j], 7))      # j = 0 .. 31
+   for g in 0 .. 3:                                      # one position each
+     for j in 0 .. 31: step(745 + 32*g + j, phase 0, a = pool[j])
+     q[32*g + l] = sat8(rne(acc[l], R))                  # neutral, l = 0 .. 31
+   for i in 0 .. 127: sum[i] = sat32(sum[i] + q[i])
+   enroll_frames = min(enroll_frames + 1, 65535)
+
+It produces no south output. The finish command then computes the
+embedding and the coefficients:
+
+.. code-block:: text
+
+   ss = sum over i of sum[i]**2                 # exact, up to 71 bits
+   if ss == 0:
+     e[i] = 0 for all i; norm_zero = 1; coef_valid = 0; stop
+   d0 = isqrt(ss)                               # floor of the square root
+   k  = max(0, bit_length(d0) - 16)
+   d  = d0 >> k
+   rs = (2**30) // d
+   e[i] = sat8(rne((sum[i] >> k) * rs, 23))     # >> is arithmetic
+   for i in 0 .. 127: step(873 + i, phase 0, a = e[i])    # one position
+   coef[l] = sat16(rne(acc[l], R))              # coefficient mode
+   S[c] = coef[c], T[c] = coef[16 + c]          # c = 0 .. 15
+   norm_zero = 0; coef_valid = 1
+
+The embedding is the unit vector of the sums scaled to 128, saturated to
+INT8.
+
+Frames
+------
+
+Acceptance
+~~~~~~~~~~
+
+After a reset of the compute domain the input stage is disarmed. It arms on
+the first bin with ``west_last`` set, so a partial frame after reset is
+never taken. An armed input stage counts bins from 0. Bin 0 of a frame is
+accepted when all of these hold:
+
+- CTRL.mode is enroll (1) or operate (2),
+- the engine is idle: no frame is being received, computed or sent south,
+  and no command is running.
+
+Otherwise the whole frame is dropped and ERR_DROP counts once. The mode is
+sampled at bin 0, so a mode change takes effect at the next frame.
+
+An accepted frame is checked as it arrives:
+
+- ``west_last`` on bin 127 completes the frame and starts the computation.
+- ``west_last`` before bin 127 ends a short frame: it is discarded, ERR_SHORT
+  counts and the next bin is bin 0 of a new frame.
+- bin 127 without ``west_last`` makes a long frame: it is discarded,
+  ERR_LONG counts and the input stage disarms until the next ``west_last``.
+
+A dropped frame is tracked the same way for its end, and counts only in
+ERR_DROP. A discarded or dropped frame changes no state but the counters.
+
+Operation frame
+~~~~~~~~~~~~~~~
+
+The steps run in this order:
+
+#. receive: raw bins to aux 0, features to bank A (channel 0)
+#. prepare: features of frames t-1 and t-2 from aux 0 to bank A
+   (channels 8 and 9), zero where the history slot is not valid
+#. E1, bank A to bank B
+#. copy: the current features from bank A over the t-2 history slot, which
+   then becomes t-1, and that slot is marked valid
+#. E2 to E15, alternating banks, so E15 writes bank B
+#. GRU 1, reading bank B and the GRU 1 state (zero where not valid), writing
+   the new state, then marking it valid
+#. GRU 2, likewise with the GRU 2 state
+#. mask head, writing 128 masks to aux 1
+#. output: the mask applier sends 128 bins south, ``south_last`` on the last
+
+The frame is done when the last bin has been taken south. FRAMES_DONE
+counts, LAST_LATENCY records the cycles from the frame's last input bin to
+that transfer, and IRQ_STATUS.frame_done is set.
+
+Enrollment frame
+~~~~~~~~~~~~~~~~
+
+Steps 1 to 5 as above (all encoder layers neutral), then pooling,
+projection and summation. ENROLL_FRAMES counts. Enrollment frames update
+the feature history but not the GRU states.
+
+Commands
+~~~~~~~~
+
+Commands are written to CMD and run only when the engine is idle. A command
+written while the engine is busy is refused and counts in ERR_BUSY.
+
+- ENROLL_START clears the 128 sums, ENROLL_FRAMES, both history slots' and
+  both GRU states' valid flags.
+- ENROLL_FINISH computes the embedding and the coefficients as above, clears
+  the history and GRU valid flags, and sets IRQ_STATUS.enroll_done. With no
+  enrolled frames, or frames whose sums are all zero, it sets
+  STATUS.norm_zero, writes a zero embedding and leaves the coefficients
+  invalid, so that operation falls back to neutral mode.
+- CLEAR_ERRORS zeroes the four error counters.
+
+The valid flags make the same frames always give the same masks and the
+same embedding, whatever ran before, and match a model that starts from
+zero.
+
+Timing of a frame
+~~~~~~~~~~~~~~~~~
+
+The last masked bin leaves within 318,000 ``clk`` cycles (300 us) of the
+frame's last input bin when ``south_ready`` stays high. The planned work is
+about 183,000 MAC steps a frame. With ``south_ready`` low the output waits,
+and a frame that arrives meanwhile is dropped.
+
+Memories
+--------
+
+All SRAMs are single-port, read one cycle after the address, and have no
+write mask, so every write replaces a whole row. Read data is unknown when
+no read was made, and on a write cycle the old row is returned, so no unit
+relies on a held SRAM output.
+
+Weights, four 256 x 256 banks
+  Bank ``k`` holds the lanes ``8k`` to ``8k + 7`` of every word. Word ``w``
+  lies in row ``w >> 2`` of each bank, at bits ``64 (w & 3) + 8 (l & 7) + 7
+  : 64 (w & 3) + 8 (l & 7)`` for lane ``l``. One row read feeds four
+  consecutive words to a bank's eight lanes, so a bank is read at most once
+  every four words.
+
+Activation A and B, two 256 x 128 banks
+  One activation map each, laid out as above.
+
+Aux 0, 256 x 64
+  Rows 0 to 63: raw bins of the current frame, bin ``2r`` in bits 31:0 and
+  bin ``2r + 1`` in bits 63:32 of row ``r``, packed as ``west_data``.
+  Rows 64 to 127: two history slots of 32 rows. Slot ``s`` keeps the
+  features of bin ``b`` in row ``64 + 32s + (b >> 2)``, real part in byte
+  ``2 (b & 3)`` and imaginary part in byte ``2 (b & 3) + 1``.
+  Rows 128 to 255: GRU 1 state, bin ``b`` in row ``128 + b``, ``h[k]`` in
+  byte ``k``.
+
+Aux 1, 256 x 64
+  Rows 0 to 127: GRU 2 state, as GRU 1 in aux 0. Rows 128 to 143: embedding,
+  ``e[i]`` in byte ``i & 7`` of row ``128 + (i >> 3)``. Rows 144 to 151:
+  coefficients, ``coef[l]`` in bits ``16 (l & 3) + 15 : 16 (l & 3)`` of row
+  ``144 + (l >> 2)``. Rows 160 to 223: enrollment sums, ``sum[i]`` in bits
+  ``32 (i & 1) + 31 : 32 (i & 1)`` of row ``160 + (i >> 1)``. Rows 224 to
+  239: masks, ``m[b]`` in byte ``b & 7`` of row ``224 + (b >> 3)``. The
+  other rows are unused.
+
+Byte ``j`` of a row is bits ``8j + 7 : 8j``.
+
+Clocks and resets
+-----------------
+
+``clk`` (943 ps) runs the engine, the streams and the pass-through.
+``ctrl_clk`` (5 ns), asynchronous to it, runs the register port. Each domain
+has its own reset input, asserted low and asynchronously.
+
+Each reset input passes through a synchronizer whose output falls at once and
+rises two clock edges after the input rises. That output only forces the
+domain's outputs that must fall even with the clock stopped: ``south_valid``
+and the compute side's acknowledge in the ``clk`` domain, ``reg_ack`` and
+``reg_irq`` in the ``ctrl_clk`` domain. Two further plain flip-flops delay
+it into the domain's synchronous reset, so that the asynchronous edge reaches
+no SRAM control register or clock-gate enable. The forced outputs stay low
+until that delayed reset ends. All other registers reset synchronously, by
+the third clock edge after the reset input falls, and every clock gate is
+enabled while its domain is in reset. In test mode (``test_mode`` = 1) the
+synchronizers are bypassed and the reset inputs act directly.
+
+Reset of the compute domain alone
+  The engine stops, the frame in progress is lost and ``south_valid`` falls.
+  The configuration and status registers return to their reset values,
+  the coefficients, the history and the GRU states become invalid, and the
+  input stage disarms. The weight memories keep their contents, so weights
+  need not be loaded again. The pass-through registers have no reset and
+  keep forwarding whenever ``clk`` runs. Register accesses to the compute
+  domain while it is in reset are answered by the port at once, with read
+  data 0, and set PORT_STATUS.noresp.
+
+Reset of the control domain alone
+  ``reg_ack`` and ``reg_irq`` fall, and the port is idle once the reset
+  ends. An access in flight is abandoned: a write may or may not have taken
+  effect, and software repeats it. The engine keeps running.
+
+Test
+----
+
+Scan has eight chains: chains 0 to 6 hold ``clk`` flip-flops and chain 7
+the ``ctrl_clk`` flip-flops. No chain mixes domains, and none ends on a
+synchronizer's first stage. ``scan_en`` selects shift and enables every
+clock gate. ``test_mode`` bypasses the reset synchronizers. The chains are
+stitched after placement, so ``scan_out`` is tied low in the RTL.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``tse_regport``
+     - ``ctrl_clk`` domain: request/acknowledge slave, ID and PORT_STATUS,
+       handshake to the compute domain, interrupt
+   * - ``tse_csr``
+     - configuration, status and counters, weight staging register, busy
+       refusals
+   * - ``tse_stream_in``
+     - west register, frame checks, feature conversion, raw-bin and feature
+       writes
+   * - ``tse_stream_out``
+     - middle and east registers of the pass-through
+   * - ``tse_sequencer``
+     - step order of every layer, weight and activation address generation,
+       line buffer, broadcast root register, drain and write-back
+   * - ``tse_weight_mem``
+     - four 256 x 256 banks, each with its row register and 4:1 slice select
+   * - ``tse_act_mem``, ``tse_aux_mem``
+     - activation banks A and B, aux 0 and aux 1
+   * - ``tse_mac_group``, ``tse_mac_lane``
+     - four groups of eight lanes: weight and activation registers, 8 x 8
+       signed multiplier, product register, 24-bit saturating accumulator,
+       shadow register
+   * - ``tse_cond_array``
+     - eight requantization lanes in four stages, coefficient registers
+   * - ``tse_gate_unit``
+     - four lanes of sigmoid, tanh and GRU update
+   * - ``tse_embed``
+     - bin pooling, enrollment sums, serial square root and reciprocal,
+       embedding
+   * - ``tse_mask_applier``
+     - two lanes of mask multiply, rounding and saturation, south skid buffer
+   * - wrappers
+     - ``tse_sram_256x256``, ``tse_sram_256x128``, ``tse_sram_256x64``,
+       ``tse_clock_gate``, ``tse_sync``, ``tse_reset_sync``
+
+The lane count is the parameter ``LANES`` and stays 32. The network is fixed,
+so 28 lanes would need two passes a position (about 365,000 cycles, over the
+deadline) and lanes beyond 32 would have no output to compute. A 256-bit
+bank row also splits evenly only into four 64-bit slices.
+
+Work per frame
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - steps a position
+     - positions
+     - steps a frame
+   * - E1
+     - 18
+     - 128
+     - 2,304
+   * - E2 to E15
+     - 96
+     - 14 x 128
+     - 172,032
+   * - GRU 1
+     - 40
+     - 128
+     - 5,120
+   * - GRU 2
+     - 16
+     - 128
+     - 2,048
+   * - mask head
+     - 8
+     - 128
+     - 1,024
+   * - total, operation frame
+     -
+     -
+     - 182,528
+
+An enrollment frame replaces the GRU layers and the mask head by four
+projection positions of 32 steps (128 steps). The finish command runs the
+coefficient generator once (128 steps) after the serial normalization.
+
+A weight word serves at most 256 steps a frame (128 bins, two phases), so
+1,024 words bound the work near 262,000 steps. The mix above reaches about
+5.8 M multiply-accumulates a frame, against the requirements' upper
+estimate of 7 M, because the GRU, projection and generator words serve few
+steps. The deadline of 300 us is 318,000 cycles, so the planned work keeps
+about 40% margin for the prepare and copy steps, drains and stalls.
+
+Pipeline
+--------
+
+Every path is planned for 943 ps at SS, 0.63 V, 100 C with 5% OCV and 30 ps
+of setup uncertainty.
+
+- Weights: SRAM clock-to-output (218 ps in the typical-only view, derated
+  by 10%), row register beside the macro, 4:1 slice select, group register,
+  lane weight register.
+- Activations: line buffer, broadcast root register in the activation
+  channel, one register a group, then the lanes. The weight path is delayed
+  to match.
+- Lane: multiplier into a product register, then the saturating add or
+  subtract into the accumulator. A finished position is copied into the
+  shadow register and drained eight lanes a cycle while the next position
+  accumulates.
+- Conditioning lanes: partial products into a registered carry-save pair,
+  carry-propagate add, rounding with the shift, saturation. A 24 x 16
+  multiply and a 40-bit add do not fit one cycle at SS.
+- Gate and mask lanes: multiply, add and round, saturate, in at least three
+  stages.
+- Pass-through: west register at the west edge, middle register at the
+  centre, east register at the east edge.
+- Register port: the compute side takes address and data only after the
+  synchronized request, so these cross as a qualified bus.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle sized for 53% starting utilization of the
+synthesized cells and the eight macros (15,386 um2 of macros). The six
+84-um macros stand in one row flush with the north edge, since two rows
+would not fit the height. Their pins all lie on one vertical edge on M4, so
+they are paired face to face around three channels:
+
+``W0 | lanes 0-15 | W1 | A0 | activation channel | A1 | W2 | lanes 16-31 | W3``
+
+- W0, A0 and W2 are placed S (pins east), W1, A1 and W3 FS (pins west).
+  Both put the clock, address and control pins at the macro's south end,
+  next to the clock trunk and the sequencer.
+- The lane channels are 31.5 um wide (16 lanes, two row registers and the
+  SRAM input hold cells) and the activation channel 16.5 um, in that ratio
+  if the core grows.
+- The south band holds the input stage at the west edge, the pass-through
+  bus at mid-height, the sequencer under the activation channel, the
+  conditioning array, gate unit, embedding unit, the two aux macros near
+  their users, the mask applier and the south pins east of centre, and the
+  ``ctrl_clk`` domain under the activation channel's mouth.
+- West and east pins share one y window in the south band on M4, at equal
+  tracks, so that neighbours in the row abut. North pins (register port)
+  enter at the activation channel. Clock, reset, scan and south stream pins
+  are on the south edge, the clock at the west corner.
+- Each macro has a halo. Gaps under 14 um get a placement blockage, since
+  such rows get no taps, and channel mouths get partial blockages.
+- Signal routing uses M1 to M7, and M8 and M9 stay free for the chip's grid.
+
+Clock tree
+----------
+
+The clock pin is at the southwest corner. A trunk on M6 and M7 with a
+double-width rule runs east along the south band to the centre, and
+length-matched branches feed five taps: the west south band (input stage
+and west port registers), lanes 0-15, the activation channel and sequencer,
+lanes 16-31 and the east south band. Clock gates sit directly below the
+taps, with their leaf clusters below them. The SRAM clock pins hang on the
+register tree, not on a separate macro tree.
+
+At SS the insertion delay is at most 350 ps and the skew at most 80 ps over
+every register and macro clock pin, so that neighbours in the row balance.
+The west and east port registers also stay within sign-off's window around
+the mean arrival. SLVT clock buffers are allowed on the tree.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 straps cover the core and the macros to
+reach their M4 pins, and M7 straps are the block's supply pins. The chip's
+M8 straps cross them and are the feed points for drop analysis. The static
+drop is at most 3% per rail at SS. The macros count 2.5, 1.5 and 1.0 mW
+(256 x 256, 256 x 128, 256 x 64) on top of their own Liberty power, and any
+power or drop figure that rests on the typical-only SRAM views is an
+estimate.
+
+Threshold voltage
+-----------------
+
+LVT is the base flavour, RVT recovers leakage on paths with slack, and SLVT
+is held to at most 25% of the cells.
