@@ -117,7 +117,7 @@ Bin ``b`` therefore fills rows ``2b`` (channels 0 to 7) and ``2b + 1``
 
 E1 reads three complex channels from bank A: channel 0 holds the features of
 the current frame t, channel 8 those of frame t-1 and channel 9 those of
-frame t-2. The other channels of E1's input map are zero.
+frame t-2. E1 reads no other channel, so their contents are free.
 
 Feature conversion
 ~~~~~~~~~~~~~~~~~~
@@ -247,8 +247,8 @@ embedding and the coefficients:
 
 .. code-block:: text
 
-   ss = sum over i of sum[i]**2                 # exact, up to 71 bits
-   if ss == 0:
+   ss = sum over i of sum[i]**2                 # exact, up to 70 bits
+   if enroll_frames == 0 or ss == 0:
      e[i] = 0 for all i; norm_zero = 1; coef_valid = 0; stop
    d0 = isqrt(ss)                               # floor of the square root
    k  = max(0, bit_length(d0) - 16)
@@ -302,7 +302,8 @@ The steps run in this order:
    (channels 8 and 9), zero where the history slot is not valid
 #. E1, bank A to bank B
 #. copy: the current features from bank A over the t-2 history slot, which
-   then becomes t-1, and that slot is marked valid
+   then becomes t-1, and that slot is marked valid. After a reset or an
+   enrollment command the first copy writes slot 0
 #. E2 to E15, alternating banks, so E15 writes bank B
 #. GRU 1, reading bank B and the GRU 1 state (zero where not valid), writing
    the new state, then marking it valid
@@ -328,12 +329,15 @@ Commands are written to CMD and run only when the engine is idle. A command
 written while the engine is busy is refused and counts in ERR_BUSY.
 
 - ENROLL_START clears the 128 sums, ENROLL_FRAMES, both history slots' and
-  both GRU states' valid flags.
+  both GRU states' valid flags. The coefficients of the previous enrollment
+  stay valid and in use until the finish command replaces them.
 - ENROLL_FINISH computes the embedding and the coefficients as above, clears
   the history and GRU valid flags, and sets IRQ_STATUS.enroll_done. With no
   enrolled frames, or frames whose sums are all zero, it sets
   STATUS.norm_zero, writes a zero embedding and leaves the coefficients
-  invalid, so that operation falls back to neutral mode.
+  invalid, so that operation falls back to neutral mode. The sums in aux 1
+  have no reset, so a finish after a reset of the compute domain, with
+  ENROLL_FRAMES at 0, takes this path whatever the sums hold.
 - CLEAR_ERRORS zeroes the four error counters.
 
 The valid flags make the same frames always give the same masks and the
@@ -382,7 +386,8 @@ Aux 1, 256 x 64
   ``144 + (l >> 2)``. Rows 160 to 223: enrollment sums, ``sum[i]`` in bits
   ``32 (i & 1) + 31 : 32 (i & 1)`` of row ``160 + (i >> 1)``. Rows 224 to
   239: masks, ``m[b]`` in byte ``b & 7`` of row ``224 + (b >> 3)``. The
-  other rows are unused.
+  other rows are unused. Rows that were never written read unknown, such as
+  the coefficients before the first finish that reached the generator.
 
 Byte ``j`` of a row is bits ``8j + 7 : 8j``.
 
