@@ -248,7 +248,7 @@ embedding and the coefficients:
 .. code-block:: text
 
    ss = sum over i of sum[i]**2                 # exact, up to 70 bits
-   if enroll_frames == 0 or ss == 0:
+   if enroll_frames == 0 or not sums_valid or ss == 0:
      e[i] = 0 for all i; norm_zero = 1; coef_valid = 0; stop
    d0 = isqrt(ss)                               # floor of the square root
    k  = max(0, bit_length(d0) - 16)
@@ -336,8 +336,9 @@ written while the engine is busy is refused and counts in ERR_BUSY.
   enrolled frames, or frames whose sums are all zero, it sets
   STATUS.norm_zero, writes a zero embedding and leaves the coefficients
   invalid, so that operation falls back to neutral mode. The sums in aux 1
-  have no reset, so a finish after a reset of the compute domain, with
-  ENROLL_FRAMES at 0, takes this path whatever the sums hold.
+  have no reset. They count as valid (``sums_valid``) only once an
+  ENROLL_START since the last reset of the compute domain has cleared them,
+  so a finish without one takes this path whatever the sums hold.
 - CLEAR_ERRORS zeroes the four error counters.
 
 The valid flags make the same frames always give the same masks and the

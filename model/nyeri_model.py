@@ -244,6 +244,7 @@ class Engine:
 
         # enrollment
         self.sums = np.zeros(BINS, np.int64)
+        self.sums_valid = False                  # set once ENROLL_START has cleared them
         self.enroll_frames = 0
         self.embedding = None                    # None: aux 1 rows never written
         self.coefficients = None
@@ -274,12 +275,13 @@ class Engine:
     def enroll_start(self):
         self._begin("start")
         self.sums[:] = 0
+        self.sums_valid = True
         self.enroll_frames = 0
         self._clear_valid()
 
     def enroll_finish(self):
         self._begin("finish")
-        if self.enroll_frames == 0:
+        if self.enroll_frames == 0 or not self.sums_valid:
             embedding, detail = None, {"ss": 0}
         else:
             embedding, detail = normalize(self.sums)
