@@ -1,0 +1,51 @@
+# SYNTHESIS
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+
+# $(call synthesize,OUT_DIR,SDC,FILES)
+synthesize = SYNTH_TOP=$(TOP) SYNTH_OUT=$1 SYNTH_SDC=$2 SYNTH_FILES="$3" \
+	SDC_HELPER_DIR=$(SDC_HELPER_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	gatesyn --run-record $1/run.json tools/synth.tcl
+
+# $(call lint,FILES)
+lint = gatesyn lint --rules chip --portable --top $(TOP) $(addprefix --ours ,$(CELL_MODELS)) $1
+
+# LAYOUT
+ROUTER_VERSION = $(shell laypnr --version)
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = laypnr -exit -no_splash -threads $(THREADS) -log $2 $1
+
+# EQUIVALENCE
+EQUIVALENCE_VERSION = $(shell eqcheck --version)
+EQUIVALENCE_FILES = tools/eqcheck_job.yaml tools/drop_ports.py
+EQUIVALENCE_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+# $(call equivalence_inputs,DIR,NETLIST,STAGES,FILES): the reference without
+# the scan outputs, a netlist copy without them, and the synthesis stages as hints
+define equivalence_inputs
+	rm -rf $1/in && mkdir -p $1/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(MACRO_LIBS)) \
+		--remove-port scan_out --findings $1/in/ref.findings -o $1/in/ref.v $4
+	$(PYTHON) tools/drop_ports.py --top $(TOP) --port scan_out $2 $1/in/net.v
+	cp -r $3 $1/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBS) $(MACRO_LIBS)))]"; \
+	  sed 's/@TOP@/$(TOP)/; s/@THREADS@/$(THREADS)/' tools/eqcheck_job.yaml; } > $1/job.yaml
+endef
+
+# $(call equivalence,DIR): runs in the real folder, since the checker refuses
+# paths through a link, and leaves run.log and report.json there
+equivalence = (cd "$$(realpath $1)" && eqcheck --config job.yaml > run.log 2>&1)
+
+# SIMULATION
+SIMULATOR_VERSION = $(shell poppy --version)
+
+# $(call simulate,TOP,FILES,PLUSARGS,LOG)
+simulate = poppy sim --top $1 $2 $3 +period_ns=$(CLK_PERIOD_NS) > $4 2>&1
+
+# TARGETS BY TOOL NAME
+.PHONY: eqcheck
+eqcheck: equivalence
