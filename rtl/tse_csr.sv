@@ -164,7 +164,7 @@ module tse_csr (
           end
           if (read_ok && in_weight) begin
             weight_ce   <= 1'b1;
-            wait_count  <= 2'd2;
+            wait_count  <= 2'd3;
             wait_weight <= 1'b1;
             state       <= ACCESS_WAIT;
           end

@@ -73,6 +73,11 @@ module tse_weight_mem (
     assign weight[64 * k +: 64] = row_q[64 * seq_slice +: 64];
   end
 
-  assign csr_rdata = row_bus[csr_bank][32 * csr_part +: 32];
+  // READBACK
+  // The register port's part is registered once between the banks and the
+  // CSRs, since the four row registers lie spread along the macro row.
+  always_ff @(posedge clk) begin
+    csr_rdata <= row_bus[csr_bank][32 * csr_part +: 32];
+  end
 
 endmodule

@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set in_db [env_value IN_DB]
+set out [env_value OUT]
+set sdc_func [env_value SDC_FUNC]
+set sdc_shift [env_value SDC_SHIFT]
+set build_dir [env_value BUILD_DIR]
+set_thread_count [env_value THREADS]
+file mkdir $build_dir
+set report_stem [file join $build_dir [file rootname [file tail $out]]]
+
+read_kit_lef
+read_corner_liberty {ss SS ff FF}
+read_db $in_db
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+add_mode_scenes shift
+set_estimate_rc
+bar_dont_use
+set rules $platform_dir/rcx_patterns.rules
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -ext_model_file $rules -for_timing
+timing_figures ECO "routed"
+lassign [worst_slacks] setup hold
+puts [format "ECO routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+  puts "ECO nothing to repair"
+  write_stage $out
+  exit
+}
+
+# SNAPSHOT
+# Cells and connections as routed, to find the nets whose wires the edits
+# invalidate.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set cells_before [cell_state]
+set nets_before [net_state]
+
+# REPAIR
+# Routed cells stay where they are, so that only new and resized cells move
+# when the rows are legalized again.
+set hold_margin 5
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net that gained or lost a pin, or whose cells moved or changed, is
+# routed again. The repair drops the wires of most such nets itself, and
+# the rest lose theirs here.
+set cells_after [cell_state]
+set changed_nets 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set name [$net getName]
+  if {![dict exists $nets_before $name]} { continue }
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {$pins ne [dict get $nets_before $name]}]
+  foreach pin $pins {
+    set inst_name [lindex $pin 0]
+    if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [dict get $cells_after $inst_name]} {
+      set changed 1
+    }
+  }
+  if {!$changed} { continue }
+  incr changed_nets
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental
+puts "ECO $changed_nets nets changed, $destroyed of them still had wires"
+
+# ROUTE AGAIN
+fill_rows
+detailed_route -output_drc $report_stem.drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ECO detailed route left $violations violations"
+
+extract_parasitics -ext_model_file $rules -for_timing
+timing_figures ECO "after the ECO"
+lassign [worst_slacks] setup hold
+puts [format "ECO after the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+
+set failures {}
+if {$violations > 0} { lappend failures "$violations routing violations (see $report_stem.drc.rpt)" }
+if {[catch {check_placement -verbose -report_file_name $report_stem.placement.rpt} message]} {
+  lappend failures "check_placement: $message"
+}
+if {[llength $failures] > 0} {
+  write_stage $report_stem.failed.odb
+  foreach failure $failures { puts "ECO FAIL $failure" }
+  error "ECO checks failed ([llength $failures])"
+}
+puts "ECO checks passed"
+
+write_stage $out
