@@ -6,7 +6,10 @@ file mkdir $out
 
 # LIBRARIES
 # The first file sets the units (ps, fF), so LVT comes first and the macros last.
-foreach vt {LVT RVT SLVT} {
+# RVT is left to placement's repair and later leakage recovery: with it here,
+# synthesis built three quarters of the cells in RVT and placement missed by
+# 72 ps, against 1 ps with LVT and SLVT alone (runs P02 and P03).
+foreach vt {LVT SLVT} {
   foreach family {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $libdir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]] 0]
   }
@@ -50,6 +53,9 @@ if {[llength $gates]} {
 }
 
 # BUILD
+# Paths between registers are lengthened by 8% in the layout estimate, which
+# leaves room for the wires of a die wider than the estimate assumes.
+set_layout_estimate -figures {derate 0.08}
 synthesize -stages $out/stages -removed $out/removed.txt
 
 # REPORTS
