@@ -41,6 +41,8 @@ module nyeri_tse (
   // RESETS
   logic         rst_direct_n;
   logic         rst_sync_n;
+  logic         south_rst_direct_n;
+  logic         south_rst_sync_n;
   logic         ctrl_rst_direct_n;
   logic         ctrl_rst_sync_n;
 
@@ -200,6 +202,16 @@ module nyeri_tse (
     .test_mode    (test_mode),
     .rst_direct_n (rst_direct_n),
     .rst_sync_n   (rst_sync_n)
+  );
+
+  // The south stream has a synchronizer of its own beside its pins, because
+  // the direct output gates south_valid within the output budget.
+  tse_reset_sync u_south_reset_sync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_direct_n (south_rst_direct_n),
+    .rst_sync_n   (south_rst_sync_n)
   );
 
   tse_reset_sync u_ctrl_reset_sync (
@@ -537,8 +549,8 @@ module nyeri_tse (
   // MASK APPLIER
   tse_mask_applier u_mask_applier (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
-    .rst_direct_n (rst_direct_n),
+    .rst_n        (south_rst_sync_n),
+    .rst_direct_n (south_rst_direct_n),
     .scan_en      (scan_en),
     .in_valid     (apply_valid),
     .in_ready     (apply_ready),
