@@ -59,7 +59,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=compute_reset",
+      "+test=control_reset",
+      "+test=stalls +seed=3",
+      "+test=bad_frames",
+      "+test=port_reset",
+      "+test=weights",
+      "+test=clock_stop",
+      "+test=zeronorm"
     ]
   },
   "spec": "doc/specification.rst",
