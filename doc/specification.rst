@@ -559,7 +559,11 @@ Floorplan
 ---------
 
 The core is a 1.5:1 rectangle sized for 53% starting utilization of the
-synthesized cells and the eight macros (15,386 um2 of macros). The six
+synthesized cells and the eight macros (15,386 um2 of macros). The first
+synthesis gave about 53,300 cells and 7,700 um2 of cell area (run S01),
+28% above the plan's estimate of 6,000 um2, mostly in the conditioning
+array. The planned size is corrected to that figure, so the core is about
+258 x 171 um and the die about 260 x 173 um, instead of 246 x 164 um. The six
 84-um macros stand in one row flush with the north edge, since two rows
 would not fit the height. Their pins all lie on one vertical edge on M4, so
 they are paired face to face around three channels:

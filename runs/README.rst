@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with 5%
+OCV and 30 ps of uncertainty, after the stage's own repair, with ideal
+clocks before the clock tree. Hold is reported from the clock tree on.
+Runs without a commit were made on the working tree just before the commit
+named in their record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S01
+     - first full RTL, before 570aab5
+     - synthesis
+     - -257 (estimate, ideal wires)
+     - -122,823
+     -
+     -
+     -
+     - 23,086 (7,700 cells)
+     - ``s01_first_synthesis.rst``
+   * - P01
+     - 570aab5 before the readback register
+     - placement
+     - -204.8
+     - -1,219
+     -
+     -
+     -
+     - 24,693 (56%)
+     - ``p01_first_placement.rst``
+   * - P02
+     - 9bbcd5d, synthesis in LVT, RVT and SLVT
+     - placement
+     - -72.4
+     - -269
+     -
+     -
+     -
+     - 24,698 (56%)
+     - ``p03_threshold_and_margin.rst``
+   * - P03
+     - 9bbcd5d, synthesis in LVT and SLVT with 8% margin
+     - placement
+     - -1.0
+     - -1
+     -
+     -
+     -
+     - 24,697 (56%)
+     - ``p03_threshold_and_margin.rst``
