@@ -46,6 +46,18 @@ SIMULATOR_VERSION = $(shell poppy --version)
 # $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim --top $1 $2 $3 +period_ns=$(CLK_PERIOD_NS) > $4 2>&1
 
+# $(call simulate_four_state,TOP,FILES,LOG): the simulator's default is four
+# states with every variable unknown at the start, which the check needs
+simulate_four_state = poppy sim --top $1 $2 > $3 2>&1
+
+# PICTURES
+# The router draws no pictures, so the open OpenROAD build draws them from
+# the DEF.
+PICTURE_VERSION = $(shell openroad -version)
+
+# $(call draw_picture,SCRIPT,LOG)
+draw_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $2 $1
+
 # TARGETS BY TOOL NAME
 .PHONY: eqcheck
 eqcheck: equivalence
