@@ -8,12 +8,16 @@ PNR = $(BUILD)/pnr
 EQ = $(BUILD)/equivalence
 BENCH = $(BUILD)/bench
 CHECKS = $(BUILD)/signoff
+OWN = $(BUILD)/checks
+VIEWS = $(BUILD)/views
+HANDOFF = $(BUILD)/handoff
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR = /opt/signoff
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+KLAYOUT_VERSION = $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)')
 
 comma := ,
 empty :=
@@ -34,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: all rtl-check synth floorplan pdn place cts route final equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -99,30 +103,94 @@ $(PNR)/3_place.sha: $(PNR)/2_2_pdn.odb FORCE
 $(PNR)/3_place.odb: $(PNR)/3_place.sha
 	$(call layout_stage,flow/place.tcl,$(PNR)/2_2_pdn.odb)
 
+# Stages after placement time several corners and both modes.
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
 $(PNR)/4_cts.sha: $(PNR)/3_place.odb FORCE
-	$(call stamp,$@,$(PNR)/3_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
 $(PNR)/4_cts.odb: $(PNR)/4_cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PNR)/3_place.odb)
 
 $(PNR)/5_route.sha: $(PNR)/4_cts.odb FORCE
-	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
 $(PNR)/5_route.odb: $(PNR)/5_route.sha
 	$(call layout_stage,flow/route.tcl,$(PNR)/4_cts.odb)
 
-$(PNR)/6_final.sha: $(PNR)/5_route.odb FORCE
-	$(call stamp,$@,$(PNR)/5_route.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+$(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
+	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+
+$(PNR)/5_eco.odb: $(PNR)/5_eco.sha
+	$(call layout_stage,flow/eco.tcl,$(PNR)/5_route.odb)
+
+# The final stage also writes the DEF, the netlist and a SPEF for each corner.
+CORNERS = ss tt ff
+FINAL_FILES = $(addprefix $(PNR)/6_final.,def v $(addsuffix .spef,$(CORNERS)))
+
+$(PNR)/6_final.sha: $(PNR)/5_eco.odb FORCE
+	$(call stamp,$@,$(PNR)/5_eco.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
 $(PNR)/6_final.odb: $(PNR)/6_final.sha
-	$(call layout_stage,flow/final.tcl,$(PNR)/5_route.odb)
+	$(call layout_stage,flow/finish.tcl,$(PNR)/5_eco.odb)
+	@for file in $(FINAL_FILES); do test -s $$file || { echo "$$file was not written" >&2; rm -f $@; exit 1; }; done
+
+$(FINAL_FILES): $(PNR)/6_final.odb ;
+
+# GDS
+$(PNR)/6_final.gds.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.def flow/gds.py flow/settings.tcl,$(KLAYOUT_VERSION))
+
+$(PNR)/6_final.gds: $(PNR)/6_final.gds.sha
+	IN_DEF=$(PNR)/6_final.def OUT=$@ $(PYTHON) flow/gds.py > $(PNR)/6_final_gds.log 2>&1 || { tail -20 $(PNR)/6_final_gds.log; exit 1; }
+	@tail -n 1 $(PNR)/6_final_gds.log
 
 floorplan: $(PNR)/2_1_floorplan.odb
 pdn: $(PNR)/2_2_pdn.odb
 place: $(PNR)/3_place.odb
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
+eco: $(PNR)/5_eco.odb
 final: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.gds
+
+# VIEWS
+# A timing view for each corner, each in a session of its own, and the
+# abstract beside the slow one.
+corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
+VIEW_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_LEF = $(VIEWS)/$(TOP).lef
+
+$(VIEWS)/%.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/%.sha
+	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
+	CORNER=$(call corner_name,$*) LEF=$(if $(filter ss,$*),$(VIEW_LEF)) THREADS=$(THREADS) \
+		$(call place_and_route,flow/views.tcl,$(VIEWS)/$*.log) > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEW_LEF): $(VIEWS)/$(TOP)_ss.lib
+	@test -s $@ || { echo "$@ was not written" >&2; exit 1; }
+
+views: $(VIEW_LIBS) $(VIEW_LEF)
+
+.SECONDARY: $(foreach corner,$(CORNERS),$(VIEWS)/$(corner).sha)
+
+# PICTURE
+# The whole layout, and a small copy for the run records.
+PICTURE_SMALL ?= $(PNR)/6_final_small.png
+
+$(PNR)/6_final.png.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.def flow/picture.tcl flow/settings.tcl flow/kit.tcl,$(PICTURE_VERSION))
+
+$(PNR)/6_final.png: $(PNR)/6_final.png.sha
+	DEF=$(PNR)/6_final.def IMAGE=$@ $(call draw_picture,flow/picture.tcl,$(PNR)/6_final_picture.log) > /dev/null \
+		|| { tail -20 $(PNR)/6_final_picture.log; exit 1; }
+
+$(PICTURE_SMALL): $(PNR)/6_final.png
+	convert $< -resize 800x -colors 64 $@
+
+picture: $(PICTURE_SMALL)
 
 # EQUIVALENCE
 # The placed netlist, with scan stitched, against the RTL
@@ -164,11 +232,58 @@ floorplan-check: place
 
 ci: ci-function synth place equivalence early floorplan-check
 
+# OWN CHECKS
+# Clock insertion and skew on the extracted layout, the share of SLVT cells,
+# and the four-state check of the RTL after reset.
+$(OWN)/clock.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) scripts/clock_report.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+
+$(OWN)/clock.pass: $(OWN)/clock.sha
+	IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
+		$(call place_and_route,scripts/clock_report.tcl,$(OWN)/clock.log) > /dev/null || { grep "^CLOCK" $(OWN)/clock.log; exit 1; }
+	@grep "^CLOCK" $(OWN)/clock.log
+	@grep "^CLOCK PASS" $(OWN)/clock.log > $@
+
+$(OWN)/vt.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.def scripts/vt_share.py,)
+
+$(OWN)/vt.pass: $(OWN)/vt.sha
+	$(PYTHON) scripts/vt_share.py $(PNR)/6_final.def > $(OWN)/vt.log 2>&1 || { cat $(OWN)/vt.log; exit 1; }
+	@cat $(OWN)/vt.log
+	@grep "^VT PASS" $(OWN)/vt.log > $@
+
+XCHECK_TOP = nyeri_tse_xcheck_tb
+XCHECK_FILES = tb/$(XCHECK_TOP).sv $(RTL_FILES) $(CELL_MODELS)
+
+$(OWN)/xcheck.sha: FORCE
+	$(call stamp,$@,$(XCHECK_FILES) tools/tools.mk,$(SIMULATOR_VERSION))
+
+$(OWN)/xcheck.pass: $(OWN)/xcheck.sha
+	$(call simulate_four_state,$(XCHECK_TOP),$(XCHECK_FILES),$(OWN)/xcheck.log) || { tail -20 $(OWN)/xcheck.log; exit 1; }
+	@grep -qx 'XCHECK PASS' $(OWN)/xcheck.log || { tail -20 $(OWN)/xcheck.log; exit 1; }
+	@! grep -q 'XCHECK FAIL' $(OWN)/xcheck.log || { grep 'XCHECK FAIL' $(OWN)/xcheck.log; exit 1; }
+	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log | tee $@
+
+checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass
+
+# HAND-OFF
+HANDOFF_FILES = $(PNR)/6_final.gds $(VIEW_LEF) $(VIEW_LIBS) $(PNR)/6_final.v \
+	$(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(SDC_FUNC) $(SDC_SHIFT)
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(PNR)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(PNR)/6_final.v $(HANDOFF)/$(TOP).v
+	for corner in $(CORNERS); do cp $(PNR)/6_final.$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; done
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # SIGN-OFF
-signoff: final equivalence
+signoff: gds checks equivalence
 	$(SIGNOFF)
 
 clean:
-	rm -rf $(SYN) $(PNR) $(EQ) $(BENCH)
+	rm -rf $(SYN) $(PNR) $(EQ) $(BENCH) $(VIEWS) $(OWN) $(HANDOFF)
 
 FORCE:

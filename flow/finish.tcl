@@ -18,20 +18,19 @@ read_db $in_db
 set block [ord::get_db_block]
 
 # NET NAMES
-# A net that bears the name of a cell is renamed, since a parasitics file
-# can not tell the two apart and its reader leaves such nets without wires.
+# A parasitics file can not tell a net from a cell of the same name, and its
+# reader leaves such nets without wires, so every stage names them apart.
 set cell_names [dict create]
 foreach inst [$block getInsts] {
   dict set cell_names [$inst getName] 1
 }
-set renamed 0
+set shared {}
 foreach net [$block getNets] {
-  if {[dict exists $cell_names [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
+  if {[dict exists $cell_names [$net getName]]} { lappend shared [$net getName] }
 }
-puts "FINISH $renamed nets renamed apart from cells"
+if {[llength $shared] > 0} {
+  error "[llength $shared] nets bear the name of a cell, among them [lrange $shared 0 4]"
+}
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.

@@ -358,6 +358,8 @@ proc add_buffer {master_name name x y} {
 # SCAN ENABLE TREE
 # The flops' SE pins get a tree of their own, clustered by location, below
 # one root buffer on scan_en. The clock gates keep the RTL's connection.
+# Buffers and nets take different names, since a parasitics file can not
+# tell a net from a cell of the same name.
 proc bisect {items limit} {
   if {[llength $items] <= $limit} { return [list $items] }
   set xs [lmap item $items {lindex $item 0}]
@@ -382,7 +384,7 @@ while {[llength $enable_loads] > $scan_enable_fanout} {
   foreach cluster [bisect $enable_loads $scan_enable_fanout] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
-    set buffer [add_buffer $scan_enable_buffer scan_enable_${level}_$index $x $y]
+    set buffer [add_buffer $scan_enable_buffer scan_enable_buffer_${level}_$index $x $y]
     set net [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm Y] connect $net
     foreach item $cluster { [lindex $item 2] connect $net }
@@ -393,7 +395,7 @@ while {[llength $enable_loads] > $scan_enable_fanout} {
   incr level
 }
 lassign [pin_centre scan_en] x y
-set root [add_buffer $scan_enable_buffer scan_enable_root $x [expr {$y + [dbu $floorplan_margin]}]]
+set root [add_buffer $scan_enable_buffer scan_enable_buffer_root $x [expr {$y + [dbu $floorplan_margin]}]]
 [$root findITerm A] connect [port_net scan_en]
 set root_net [odb::dbNet_create $block scan_enable_root]
 [$root findITerm Y] connect $root_net
@@ -417,6 +419,8 @@ foreach chain $chains {
     incr position
   }
 
+  # The output port moves onto the last flop's net, and gets its buffer
+  # with the other ports.
   set out_name "scan_out\[$index\]"
   set out_net [port_net $out_name]
   foreach iterm [$out_net getITerms] {
@@ -426,10 +430,13 @@ foreach chain $chains {
       remove_dangling $tie
     }
   }
-  lassign [pin_centre $out_name] x y
-  set buffer [add_buffer $scan_enable_buffer scan_out_buffer_$index $x [expr {$y + [dbu $floorplan_margin]}]]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  if {[llength [$out_net getITerms]] > 0 || [llength [$previous getBTerms]] > 0} {
+    error "chain $index can not drive $out_name alone"
+  }
+  set out_port [$block findBTerm $out_name]
+  $out_port disconnect
+  odb::dbNet_destroy $out_net
+  $out_port connect $previous
   puts [format "PLACE chain %d: %d flops on %s" $index [llength $chain] \
     [dict get $domain [[lindex $chain 0] getName]]]
   incr index
@@ -446,6 +453,37 @@ foreach blockage [$block getBlockages] {
     $blockage setSoft
   }
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin.
+# buffer_ports leaves out clocks and the inputs under case analysis, which
+# are the test and scan inputs, so those get theirs by insert_buffer. Repairs
+# size or remove buffers put in by hand, so these are held by dont_touch.
+proc has_port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} { return 0 }
+  set iterm [lindex [$net getITerms] 0]
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if {![string match BUF* $master_name] && ![string match HB* $master_name]} { return 0 }
+  return [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+}
+
+buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+set held 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL" || [has_port_buffer $bterm]} { continue }
+  set core [$block getCoreArea]
+  lassign [pin_centre [$bterm getName]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $place_port_buffer \
+    -buffer_name ${base}_buffer -net_name ${base}_buffered -location [list [microns $x] [microns $y]]]
+  set_dont_touch $buffer
+  incr held
+}
+puts "PLACE $held input buffers put in by hand and held"
 
 # DETAILED PLACEMENT AND REPAIR
 global_connect
@@ -534,6 +572,14 @@ foreach {kind file} [list "unconstrained endpoints" $report_stem.unconstrained.r
   if {[report_text $file] ne ""} {
     puts [report_text $file]
     lappend failures "$kind in func mode"
+  }
+}
+
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL"} { continue }
+  if {![has_port_buffer $bterm]} {
+    lappend failures "port [$bterm getName] has no buffer of its own"
   }
 }
 

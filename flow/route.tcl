@@ -118,7 +118,7 @@ proc channel_overflow {report path} {
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
       set x [dbu [expr {($x1 + $x2) / 2}]]
       set y [dbu [expr {($y1 + $y2) / 2}]]
-      set where outside
+      set where elsewhere
       foreach region $regions {
         lassign $region name rx1 ry1 rx2 ry2
         if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { set where $name }
@@ -138,16 +138,23 @@ proc channel_overflow {report path} {
 }
 
 # GLOBAL ROUTE
+# The router writes the congestion report only where some gcell edge is
+# over its capacity, so any report at all counts as overflow.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 file delete -force $report_stem.congestion.rpt
-if {[catch {global_route -congestion_report_file $report_stem.congestion.rpt} message]} {
-  if {[file exists $report_stem.congestion.rpt]} {
-    channel_overflow $report_stem.congestion.rpt $report_stem.overflow.rpt
-    puts "ROUTE overflow by region"
-    puts [exec cat $report_stem.overflow.rpt]
-  }
+set routed [expr {![catch {global_route -congestion_report_file $report_stem.congestion.rpt} message]}]
+if {[file exists $report_stem.congestion.rpt] && [file size $report_stem.congestion.rpt] > 0} {
+  set over [channel_overflow $report_stem.congestion.rpt $report_stem.overflow.rpt]
+  puts "ROUTE overflow on $over gcell edges, by region:"
+  set handle [open $report_stem.overflow.rpt]
+  puts [read $handle]
+  close $handle
+  set routed 0
+  set message "overflow on $over gcell edges"
+}
+if {!$routed} {
   write_db $report_stem.failed.odb
-  error "global routing left overflow: $message"
+  error "global routing failed: $message"
 }
 puts "ROUTE global route without overflow"
 channel_use $report_stem.channels.rpt

@@ -62,6 +62,7 @@ set place_port_band {12.0 12.0}            ;# depth from the edge, reach beyond 
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 set place_dont_use_except {HB*}
 set place_wire_rc_clock_layer M5
+set place_port_buffer BUFx4_ASAP7_75t_L
 
 # PICTURE
 set picture_resolution 0.25                ;# um per pixel

@@ -1127,6 +1127,18 @@ module nyeri_tse_tb;
       reg_write(ADDR_IRQ_STATUS, IRQ_FRAME);
     end
     check_raw_bins(enroll_count + operate_count - 1);
+
+    // second enrollment of the same frames, now with valid coefficients in
+    // the conditioning array: the embedding and coefficients must repeat
+    write_ctrl(MODE_ENROLL | IRQ_FRAME_EN | IRQ_ENROLL_EN | IRQ_ERROR_EN);
+    send_command(CMD_START);
+    check_history(0, 1'b0, "after the second ENROLL_START");
+    for (int frame = 0; frame < enroll_count; frame++)
+      run_enrollment_frame(frame);
+    send_command(CMD_FINISH);
+    check_enrollment_result(1'b1);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL);
+
     check_counters("end");
     check_status(ST_ARMED | (status_expected & (ST_COEF | ST_NORM_ZERO)), ST_BUSY | ST_RECEIVING | ST_COEF |
                  ST_NORM_ZERO | ST_ARMED, "end");
