@@ -44,7 +44,7 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        gates, so gated flops kept X and stale bins after a reset.
      - high
      - Every clock gate is enabled while its domain is in reset.
-     - ``reset_compute`` (reset during south output with south_ready low);
+     - ``compute_reset`` (reset during south output with south_ready low);
        four-state simulation
    * - DR-5
      - Conditioning coefficients could leave the accumulators only through
@@ -70,13 +70,13 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - medium
      - The pass-through has no reset. The input stage arms on the first
        west_last after reset.
-     - ``reset_compute`` (reset at bin 40 for 20 cycles, all 128 bins pass)
+     - ``compute_reset`` (reset at bin 40 for 20 cycles, all 128 bins pass)
    * - DR-9
      - With clk stopped during rst_n, the acknowledge and south_valid kept
        stale values and the handshake hung.
      - medium
      - The synchronizer output forces both low at once.
-     - ``clock_stopped``; four-state simulation
+     - ``clock_stop``; four-state simulation
    * - DR-10
      - No clock tap served the southwest band, which sat 126 um from the
        nearest tap.
@@ -106,7 +106,7 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - Two plain flip-flops delay the synchronizer output into the
        synchronous reset. Only south_valid and the acknowledge see the
        direct output.
-     - sign-off crossings (reset scheme); ``reset_compute``
+     - sign-off crossings (reset scheme); ``compute_reset``
    * - SR-3
      - GRU state and feature history in SRAM had no defined start, so the
        first frames after power-up or reset read random state.
@@ -114,7 +114,7 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - Valid flags for both history slots and both GRU states, cleared by
        reset and by each enrollment command. Reads of invalid data return
        zero.
-     - ``reset_compute`` (frames after reset match the model started from
+     - ``compute_reset`` (frames after reset match the model started from
        zero, with SRAMs starting random)
 
 The review also checked, and found to close: the outline of about 246 x 164

@@ -60,3 +60,13 @@ named in their record.
      -
      - 24,697 (56%)
      - ``p03_threshold_and_margin.rst``
+   * - R01
+     - be97b00
+     - GDS, layout sign-off
+     - +17.5 (SS)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (10 slew misses)
+     - 45,071 die (57.4%)
+     - ``r01_first_route.rst``
