@@ -50,6 +50,13 @@ simulate = poppy sim --top $1 $2 $3 +period_ns=$(CLK_PERIOD_NS) > $4 2>&1
 # states with every variable unknown at the start, which the check needs
 simulate_four_state = poppy sim --top $1 $2 > $3 2>&1
 
+# GATE-LEVEL SIMULATION
+# $(call simulate_netlist,TOP,FILES,INCLUDE_DIR,LOG): the kit's cell models
+# run at zero delay without their specify blocks. The netlist sets no time
+# unit, so one is given, and a hung run ends at the time-out as a failure.
+simulate_netlist = timeout 600 poppy sim --threads 4 --build-threads 4 -nospecify \
+	--timescale 1ns/1ps +incdir+$3 --top $1 $2 > $4 2>&1
+
 # PICTURES
 # The router draws no pictures, so the open OpenROAD build draws them from
 # the DEF.
