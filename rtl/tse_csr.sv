@@ -399,7 +399,11 @@ module tse_csr (
     if (!rst_n) begin
       staging <= 256'd0;
     end else if (staging_write) begin
-      staging[32 * access_addr[2:0] +: 32] <= access_wdata;
+      for (int part = 0; part < 8; part++) begin
+        if (access_addr[2:0] == 3'(part)) begin
+          staging[32 * part +: 32] <= access_wdata;
+        end
+      end
     end
   end
 

@@ -619,7 +619,11 @@ module tse_embed (
           aux_addr <= SUMS_ROW + {2'd0, row_count};
         end
         EMBED_PUT: begin
-          aux_wdata[8*{row_count[1:0], half} +: 8] <= embed_byte;
+          for (int slot = 0; slot < 8; slot++) begin
+            if ({row_count[1:0], half} == 3'(slot)) begin
+              aux_wdata[8 * slot +: 8] <= embed_byte;
+            end
+          end
         end
         EMBED_WRITE: begin
           aux_addr <= EMBED_ROW + {4'd0, row_count[5:2]};

@@ -823,7 +823,11 @@ module tse_sequencer (
       state_low <= gate_out_data;
     end
     if (gate_out_valid && is_mask) begin
-      mask_hold[8 * gate_out_tag[3:1] +: 8] <= gate_out_data[7:0];
+      for (int slot = 0; slot < 7; slot++) begin
+        if (gate_out_tag[3:1] == 3'(slot)) begin
+          mask_hold[8 * slot +: 8] <= gate_out_data[7:0];
+        end
+      end
     end
   end
 
@@ -927,7 +931,11 @@ module tse_sequencer (
       older_row <= hist_valid[oldest] ? aux0_rdata : 64'd0;
     end
     if (phase == PHASE_COPY && move_step >= 3'd2 && move_step <= 3'd5) begin
-      copy_row[16 * copy_slot +: 16] <= act_rd_data[15:0];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (copy_slot == 2'(slot)) begin
+          copy_row[16 * slot +: 16] <= act_rd_data[15:0];
+        end
+      end
     end
   end
 
