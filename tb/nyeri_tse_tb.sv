@@ -1440,8 +1440,16 @@ module nyeri_tse_tb;
       @(clk_sample);
     ready_mode = READY_LOW;
     wait_cycles(2500);
-    ready_mode = READY_RANDOM;
-    ready_percent = 85;
+
+    // the last bin waits, and the frame is not done until it is taken
+    ready_budget = BINS - 1;
+    ready_mode = READY_UNTIL;
+    while (frame_transfers != BINS - 1 || south_valid !== 1'b1)
+      @(clk_sample);
+    wait_cycles(300);
+    reg_expect(ADDR_FRAMES_DONE, frames_done_model, "FRAMES_DONE while the last bin waits");
+    check_status(32'h1, 32'h1, "busy while the last bin waits");
+    ready_mode = READY_HIGH;
     wait_south_done(DEADLINE_CYCLES);
     frames_done_model++;
     wait_idle();
