@@ -58,15 +58,15 @@ set_output_delay {*}$ctrl_outside -min 0 [get_ports {reg_rdata[*] reg_ack reg_ir
 # The chains shift only in test mode. Their inputs are held like the scan
 # enable, since with SE low the chain heads have no check to time them against.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# The chain outputs carry no data here, so they are bounded like asynchronous pins.
-set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# The SoC ignores the chain outputs in this mode, so they have no hold relation.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The chain outputs are gated by scan_en in layout, so they are constant here
+# and need no delay.
 
 # RESETS
-# rst_n and ctrl_rst_n are asynchronous. With test mode low they reach only the
-# clear pins of the reset synchronizers, so the bound ends there. Their
-# test-mode bypass to the logic and outputs is timed in shift mode.
+# rst_n and ctrl_rst_n are asynchronous. With test mode low they reach the
+# clear pins of the reset synchronizers, and through the first stages' clear
+# arcs the direct-reset logic (south_valid, reg_ack, reg_irq and the south
+# handshake). The bound covers the clear pins, and the integrator times the
+# clear arcs as asynchronous. The test-mode bypass is timed in shift mode.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -async_pins]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -29,7 +29,10 @@ extract_parasitics -ext_model_file $rules -for_timing
 timing_figures ECO "routed"
 lassign [worst_slacks] setup hold
 puts [format "ECO routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "ECO routed: $slew_misses slew and $cap_misses capacitance misses"
+if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO nothing to repair"
   write_stage $out
   exit
@@ -63,8 +66,12 @@ set nets_before [net_state]
 # REPAIR
 # Routed cells stay where they are, so that only new and resized cells move
 # when the rows are legalized again.
+# Hold buffers in front of the weight memories came out over the slew limit
+# on the routed wires, so the electrical repair runs first and hold is
+# repaired again behind it.
 set hold_margin 5
 global_route -start_incremental
+repair_design
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 
 set locked {}
@@ -119,6 +126,7 @@ extract_parasitics -ext_model_file $rules -for_timing
 timing_figures ECO "after the ECO"
 lassign [worst_slacks] setup hold
 puts [format "ECO after the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+puts "ECO after the ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
 set failures {}
 if {$violations > 0} { lappend failures "$violations routing violations (see $report_stem.drc.rpt)" }

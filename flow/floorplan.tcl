@@ -22,11 +22,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $floorplan_utilization}]
 
 # OUTLINE
-# The die is exactly aspect:1 and the core keeps the margin on every side,
-# so the core height solves (aspect*h + 2m*(aspect-1)) * h = target.
+# The outline is frozen. Its width is a multiple of 1.728 um, the least
+# common multiple of the site width and every vertical track pitch, so that
+# abutted copies share one placement and routing grid.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site_name]
   if {$found ne "NULL"} { set site $found }
@@ -34,18 +34,13 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set margin $floorplan_margin
-set a $floorplan_aspect
-set b [expr {2.0 * $margin * ($a - 1.0)}]
-set core_height_raw [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a)}]
-set rows [expr {int(round($core_height_raw / $row_height))}]
-
-set core_lly $margin
-set core_ury [expr {$margin + $rows * $row_height}]
-set die_height [expr {2.0 * ceil(($core_ury + $margin) / 0.002) * 0.001}]
-set die_width [expr {$a * $die_height}]
+lassign $floorplan_die die_width die_height
+set rows [expr {int(floor(($die_height - 2.0 * $margin) / $row_height + 1e-6))}]
 set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width + 1e-6))}]
 set core_llx $margin
+set core_lly $margin
 set core_urx [expr {$margin + $sites * $site_width}]
+set core_ury [expr {$margin + $rows * $row_height}]
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set core_area [expr {$core_width * $core_height}]

@@ -419,8 +419,9 @@ foreach chain $chains {
     incr position
   }
 
-  # The output port moves onto the last flop's net, and gets its buffer
-  # with the other ports.
+  # The output port is driven by an AND of the last flop and the shift
+  # enable, so that it stays low in functional mode as the RTL ties it. It
+  # gets its buffer with the other ports.
   set out_name "scan_out\[$index\]"
   set out_net [port_net $out_name]
   foreach iterm [$out_net getITerms] {
@@ -436,7 +437,13 @@ foreach chain $chains {
   set out_port [$block findBTerm $out_name]
   $out_port disconnect
   odb::dbNet_destroy $out_net
-  $out_port connect $previous
+  set last_box [[lindex $chain end] getBBox]
+  set gate [add_buffer $scan_out_gate scan_out_gate_$index [$last_box xMin] [$last_box yMin]]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $root_net
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated_net
+  $out_port connect $gated_net
   puts [format "PLACE chain %d: %d flops on %s" $index [llength $chain] \
     [dict get $domain [[lindex $chain 0] getName]]]
   incr index
@@ -456,8 +463,9 @@ foreach blockage [$block getBlockages] {
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own beside its pin.
-# buffer_ports leaves out clocks and the inputs under case analysis, which
-# are the test and scan inputs, so those get theirs by insert_buffer. Repairs
+# buffer_ports leaves out clocks and the ports under case analysis, which
+# are the test and scan inputs and the gated scan outputs, so those get
+# theirs by insert_buffer. Repairs
 # size or remove buffers put in by hand, so these are held by dont_touch.
 proc has_port_buffer {bterm} {
   set net [$bterm getNet]
@@ -470,7 +478,7 @@ proc has_port_buffer {bterm} {
 
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 set held 0
-foreach port [all_inputs -no_clocks] {
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set bterm [$block findBTerm [get_full_name $port]]
   if {[$bterm getSigType] ne "SIGNAL" || [has_port_buffer $bterm]} { continue }
   set core [$block getCoreArea]
@@ -483,7 +491,7 @@ foreach port [all_inputs -no_clocks] {
   set_dont_touch $buffer
   incr held
 }
-puts "PLACE $held input buffers put in by hand and held"
+puts "PLACE $held port buffers put in by hand and held"
 
 # DETAILED PLACEMENT AND REPAIR
 global_connect

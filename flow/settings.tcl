@@ -11,6 +11,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 # FLOORPLAN
 set floorplan_utilization 0.53
 set floorplan_aspect 1.5                   ;# die width over height
+set floorplan_die {260.928 173.952}        ;# frozen at RTL freeze
 set floorplan_margin 1.08                  ;# core to die, four rows
 set floorplan_channels {31.5 16.5 31.5}    ;# lanes 0-15, activation, lanes 16-31
 set floorplan_halo 1.0
@@ -73,5 +74,6 @@ set scan_ctrl_chain 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_sync_patterns {*_sync.* *_sync/*}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_row_band 2.16                     ;# serpentine band height

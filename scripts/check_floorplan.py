@@ -493,7 +493,7 @@ def check_scan(layout, settings, failures):
                         ports.append(pin)
                 elif pin == "SI" and SCAN_FLOP.match(components[owner]["master"]):
                     flops.append(owner)
-                elif pin == "A" and REPEATER.match(components[owner]["master"]):
+                elif pin == "A" and (REPEATER.match(components[owner]["master"]) or owner.startswith("scan_out_gate_")):
                     output = layout.net_of.get((owner, "Y"))
                     if output:
                         queue.append(output)
