@@ -38,11 +38,11 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: ci-scan all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-all: final equivalence
+all: gds views equivalence
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of an
@@ -225,12 +225,16 @@ bench:
 
 # CONTINUOUS INTEGRATION
 ci-function:
-	$(SIGNOFF) --only lock,design,bench --out $(CHECKS)/$(TOP).function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP).function
 
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
 
-ci: ci-function synth place equivalence early floorplan-check
+# The scan shift runs on the placed netlist, since CI stops at placement.
+ci-scan: $(PNR)/3_place.v
+	$(MAKE) $(OWN)/scan.pass SCAN_NETLIST=$(PNR)/3_place.v
+
+ci: ci-function synth place equivalence early floorplan-check ci-scan
 
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
@@ -264,7 +268,77 @@ $(OWN)/xcheck.pass: $(OWN)/xcheck.sha
 	@! grep -q 'XCHECK FAIL' $(OWN)/xcheck.log || { grep 'XCHECK FAIL' $(OWN)/xcheck.log; exit 1; }
 	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log | tee $@
 
-checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass
+# SCAN SHIFT
+# Shift through every scan chain of the routed netlist, in the order of the
+# placement's chain file. SCAN_NETLIST=$(PNR)/3_place.v runs it on the
+# placed netlist, which CI builds.
+SCAN_TOP = nyeri_tse_scan_tb
+SCAN_NETLIST = $(PNR)/6_final.v
+SCAN_CHAINS = $(PNR)/3_place.scan_chains.txt
+SCAN_DIR = $(OWN)/scan
+SCAN_KIT_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
+SCAN_FILES = tb/$(SCAN_TOP).sv $(SCAN_DIR)/cells.v $(SCAN_KIT_MODELS) $(CELL_MODELS) $(SCAN_NETLIST)
+
+$(OWN)/scan.sha: $(SCAN_NETLIST) FORCE
+	$(call stamp,$@,$(SCAN_NETLIST) $(SCAN_CHAINS) tb/$(SCAN_TOP).sv scripts/scan_bench.py $(CELL_MODELS) $(SCAN_KIT_MODELS) tools/tools.mk,$(SIMULATOR_VERSION))
+
+$(OWN)/scan.pass: $(OWN)/scan.sha
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/cells.v $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/sim.log
+	$(PYTHON) scripts/scan_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+		$(SCAN_KIT_MODELS) $(CELL_MODELS) > $(SCAN_DIR)/bench.log 2>&1 || { cat $(SCAN_DIR)/bench.log; exit 1; }
+	$(call simulate_netlist,$(SCAN_TOP),$(SCAN_FILES),$(SCAN_DIR),$(SCAN_DIR)/sim.log) \
+		|| { grep "^SCAN" $(SCAN_DIR)/sim.log || tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	@grep "^SCAN" $(SCAN_DIR)/sim.log
+	@! grep -q "^SCAN FAIL" $(SCAN_DIR)/sim.log
+	@grep -x "SCAN PASS" $(SCAN_DIR)/sim.log > $@
+
+# PIN ORDER
+# The outline and pin order are frozen: the routed DEF must give the
+# committed table exactly.
+$(OWN)/pins.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.def scripts/pin_order.py doc/pin_order.rst,)
+
+$(OWN)/pins.pass: $(OWN)/pins.sha
+	$(PYTHON) scripts/pin_order.py $(PNR)/6_final.def $(OWN)/pin_order.rst
+	@diff -u doc/pin_order.rst $(OWN)/pin_order.rst > $(OWN)/pins.diff \
+		|| { head -40 $(OWN)/pins.diff; echo "PINS FAIL the layout's outline or pin order differs from doc/pin_order.rst"; exit 1; }
+	@echo "PINS PASS outline and pin order as frozen" | tee $@
+
+# VIEW AND ABUTMENT CHECKS
+# The timing views against the block's own extracted timing at each corner,
+# and two blocks abutted east to west from the abstract and the views.
+$(OWN)/views.sha: $(VIEW_LIBS) FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(VIEW_LIBS) scripts/views_block.tcl scripts/views_model.tcl scripts/view_timing.tcl scripts/views_check.py $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+
+$(OWN)/views.pass: $(OWN)/views.sha
+	@rm -rf $@ $(OWN)/views_check && mkdir -p $(OWN)/views_check
+	@for corner in $(CORNERS); do \
+	  IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final CORNER=$$corner OUT_DIR=$(OWN)/views_check \
+	    $(call place_and_route,scripts/views_block.tcl,$(OWN)/views_check/$$corner.block.log) > /dev/null \
+	    || { tail -20 $(OWN)/views_check/$$corner.block.log; exit 1; }; \
+	  VIEW_LIB=$(VIEWS)/$(TOP)_$$corner.lib CORNER=$$corner OUT_DIR=$(OWN)/views_check \
+	    $(call place_and_route,scripts/views_model.tcl,$(OWN)/views_check/$$corner.view.log) > /dev/null \
+	    || { tail -20 $(OWN)/views_check/$$corner.view.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/views_check.py $(OWN)/views_check $(CORNERS) > $(OWN)/views_check/views.log 2>&1 \
+	  || { cat $(OWN)/views_check/views.log; exit 1; }
+	@cat $(OWN)/views_check/views.log
+	@grep "^VIEWS PASS" $(OWN)/views_check/views.log > $@
+
+$(OWN)/abutment.sha: $(VIEW_LIBS) $(VIEW_LEF) FORCE
+	$(call stamp,$@,$(VIEW_LEF) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/abutment.tcl scripts/view_timing.tcl flow/settings.tcl flow/kit.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+
+$(OWN)/abutment.pass: $(OWN)/abutment.sha
+	@rm -rf $@ $(OWN)/abutment && mkdir -p $(OWN)/abutment
+	VIEW_LEF=$(VIEW_LEF) VIEW_STEM=$(VIEWS)/$(TOP) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(OWN)/abutment \
+		$(call place_and_route,scripts/abutment.tcl,$(OWN)/abutment/abutment.log) > /dev/null \
+		|| { grep "^ABUTMENT" $(OWN)/abutment/abutment.log; exit 1; }
+	@sed -n '/^ABUTMENT u_west/,$$p' $(OWN)/abutment/abutment.log
+	@grep "^ABUTMENT PASS" $(OWN)/abutment/abutment.log > $@
+
+checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/scan.pass $(OWN)/pins.pass \
+	$(OWN)/views.pass $(OWN)/abutment.pass
 
 # HAND-OFF
 HANDOFF_FILES = $(PNR)/6_final.gds $(VIEW_LEF) $(VIEW_LIBS) $(PNR)/6_final.v \

@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] view_timing.tcl]
+
+set view_lib [env_value VIEW_LIB]
+set scene [string tolower [env_value CORNER]]
+set out_dir [env_value OUT_DIR]
+if {$scene ni {ss tt ff}} { error "CORNER is $::env(CORNER), not SS, TT or FF" }
+set block_records [file join $out_dir $scene.block.txt]
+foreach path [list $view_lib $block_records] {
+  if {![file readable $path]} { error "cannot read $path" }
+}
+
+# TOP
+read_liberty $view_lib
+set cell [lindex [get_lib_cells */$design_top] 0]
+if {$cell eq ""} { error "$view_lib has no cell $design_top" }
+set library [get_name [get_property $cell library]]
+set ports [view_ports $library $design_top]
+set netlist [file join $out_dir $scene.view_top.v]
+write_view_top $netlist view_top $design_top $ports {{u_block "" {}}} {}
+read_verilog $netlist
+link_design view_top
+
+# PORT ENVIRONMENT
+# The clocks, loads and input delays of the block's session, without derates
+# or uncertainty. The clocks are propagated, so they reach the view's pins
+# at once and its arcs hold the latency inside.
+proc top_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} { error "the view has no port $name" }
+  return $port
+}
+
+set handle [open $block_records]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set clocks {}
+set clock_ports {}
+set unclocked_inputs {}
+foreach line $lines {
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    clock {
+      lassign $fields - name source period
+      create_clock -name $name -period $period [top_port $source]
+      lappend clocks $name
+      lappend clock_ports $source
+    }
+    load {
+      lassign $fields - name pin_load wire_load
+      set_load -pin_load $pin_load [top_port $name]
+      set_load -wire_load $wire_load [top_port $name]
+    }
+    delay - added {
+      lassign $fields kind name clock
+      set_input_delay 0 -clock $clock -add_delay [top_port $name]
+      if {$kind eq "added" && $name ni $unclocked_inputs} { lappend unclocked_inputs $name }
+    }
+  }
+}
+if {[llength $clocks] == 0} { error "$block_records names no clock" }
+set_propagated_clock [all_clocks]
+
+set records {}
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports} { lappend data_inputs $name }
+}
+
+# INPUT CHECKS
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from ne $to} { set_false_path -from [get_clocks $from] -to [get_clocks $to] }
+  }
+}
+set_false_path -to [all_outputs]
+foreach name $data_inputs {
+  foreach time [pin_times report_required [get_ports $name]] {
+    lassign $time clock edge transition min_max value
+    if {$clock eq "unclocked"} continue
+    if {$min_max eq "max"} {
+      set period [get_property [get_clocks $clock] period]
+      lappend records [list setup $name $clock $edge $transition max [format %.3f [expr {$period - $value}]]]
+    } else {
+      lappend records [list hold $name $clock $edge $transition min $value]
+    }
+  }
+}
+
+# DELAYS
+foreach name $unclocked_inputs {
+  foreach clock $clocks {
+    unset_input_delay -clock $clock [get_ports $name]
+  }
+}
+set through_period [tcl::mathfunc::max {*}[lmap clock $clocks {get_property [get_clocks $clock] period}]]
+create_clock -name view_through -period $through_period
+foreach name $unclocked_inputs {
+  set_input_delay 0 -clock view_through [get_ports $name]
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach time [pin_times report_arrival $port] {
+    lassign $time clock edge transition min_max value
+    if {$clock eq "unclocked"} continue
+    set kind [expr {$clock eq "view_through" ? "through" : "output"}]
+    lappend records [list $kind $name $clock $edge $transition $min_max $value]
+  }
+}
+foreach latency [clock_latencies $clocks -include_internal_latency] {
+  lassign $latency clock edge min max
+  lappend records [list latency - $clock $edge - min $min]
+  lappend records [list latency - $clock $edge - max $max]
+}
+
+set out [file join $out_dir $scene.view.txt]
+set handle [open $out w]
+puts $handle [join [lmap record $records {join $record " "}] \n]
+close $handle
+puts "VIEWS $scene view timing, [llength $records] records in $out"
