@@ -31,3 +31,74 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# CROSSINGS
+# Test mode bypasses the reset synchronizers and shift mode times clk and
+# ctrl_clk together, so the shift entries come first and stand alone.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ctrl_rst_n", "u_reset_sync.async_stage", "u_regport.cross_req", "u_regport.cross_we", "u_regport.cross_addr", "u_regport.cross_wdata", "u_csr.ack_q", "u_csr.irq_level", "u_csr.seen_low", "u_csr.rdata_q"]
+reason = "shift mode holds test_mode high, which routes the raw resets past their synchronizers, and clocks both domains from one tester clock; no functional transfer takes place while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.async_stage", "u_south_reset_sync.async_stage", "u_regport.u_ack_sync.stage1", "u_regport.u_up_sync.stage1"]
+reason = "the compute reset is asserted asynchronously and released through two stages on clk; the register port sees it only through its acknowledge and compute-up synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset_sync.async_stage"]
+reason = "the control reset is asserted asynchronously and released through two stages on ctrl_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_sync.async_stage[1]"]
+reason = "the compute domain's direct reset drops the acknowledge and compute-up levels into the register port's synchronizers at once"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_sequencer.phase", "u_sequencer.frame_done", "u_csr.seen_low", "u_csr.ack_q",
+      "u_mask_applier.bin_valid", "u_mask_applier.credit_used", "u_mask_applier.head_valid", "u_mask_applier.in_ready",
+      "u_mask_applier.product_valid", "u_mask_applier.queue_count", "u_mask_applier.queue_read", "u_mask_applier.queue_write",
+      "u_mask_applier.south_data", "u_mask_applier.south_last", "u_mask_applier.u_pipe_gate.u_cell.ENA",
+      "u_mask_applier.g_queue[0].u_entry_gate.u_cell.ENA", "u_mask_applier.g_queue[1].u_entry_gate.u_cell.ENA",
+      "u_mask_applier.g_queue[2].u_entry_gate.u_cell.ENA"]
+reason = "the direct reset is asserted at once and released on clk through its synchronizer; it drops south_valid, the acknowledge and the frame state with clk stopped, and so reaches the south handshake's state; what it disturbs at assertion is cleared by the synchronous reset two cycles later, and its release is synchronous to clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["ctrl_rst_n"]
+to = ["u_regport.ack_q", "u_regport.irq_q"]
+reason = "the control domain's direct reset drops reg_ack and reg_irq with ctrl_clk stopped; its release is synchronous to ctrl_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.cross_req", "u_csr.ack_q", "u_csr.irq_level", "u_csr.seen_low"]
+reason = "request, acknowledge, interrupt and compute-up levels of the four-phase register handshake, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.cross_we", "u_regport.cross_addr", "u_regport.cross_wdata"]
+to = ["u_csr.access_we", "u_csr.access_addr", "u_csr.access_wdata"]
+reason = "held by the control side from the request until the acknowledge, and captured by clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata_q"]
+to = ["u_regport.rdata_q"]
+reason = "held by the compute side while the acknowledge is high, and captured by ctrl_clk only after the synchronized acknowledge"
+
+# POWER FEED POINTS (written by scripts/power_sources.py)
+[power.sources]
+VDD = [["M7", 8.480, 10.0], ["M7", 8.480, 30.0], ["M7", 8.480, 50.0], ["M7", 8.480, 70.0], ["M7", 8.480, 90.0], ["M7", 8.480, 110.0], ["M7", 8.480, 130.0], ["M7", 8.480, 150.0], ["M7", 8.480, 170.0], ["M7", 19.280, 10.0], ["M7", 19.280, 30.0], ["M7", 19.280, 50.0], ["M7", 19.280, 70.0], ["M7", 19.280, 90.0], ["M7", 19.280, 110.0], ["M7", 19.280, 130.0], ["M7", 19.280, 150.0], ["M7", 19.280, 170.0], ["M7", 30.080, 10.0], ["M7", 30.080, 30.0], ["M7", 30.080, 50.0], ["M7", 30.080, 70.0], ["M7", 30.080, 90.0], ["M7", 30.080, 110.0], ["M7", 30.080, 130.0], ["M7", 30.080, 150.0], ["M7", 30.080, 170.0], ["M7", 40.880, 10.0], ["M7", 40.880, 30.0], ["M7", 40.880, 50.0], ["M7", 40.880, 70.0], ["M7", 40.880, 90.0], ["M7", 40.880, 110.0], ["M7", 40.880, 130.0], ["M7", 40.880, 150.0], ["M7", 40.880, 170.0], ["M7", 51.680, 10.0], ["M7", 51.680, 30.0], ["M7", 51.680, 50.0], ["M7", 51.680, 70.0], ["M7", 51.680, 90.0], ["M7", 51.680, 110.0], ["M7", 51.680, 130.0], ["M7", 51.680, 150.0], ["M7", 51.680, 170.0], ["M7", 62.480, 10.0], ["M7", 62.480, 30.0], ["M7", 62.480, 50.0], ["M7", 62.480, 70.0], ["M7", 62.480, 90.0], ["M7", 62.480, 110.0], ["M7", 62.480, 130.0], ["M7", 62.480, 150.0], ["M7", 62.480, 170.0], ["M7", 73.280, 10.0], ["M7", 73.280, 30.0], ["M7", 73.280, 50.0], ["M7", 73.280, 70.0], ["M7", 73.280, 90.0], ["M7", 73.280, 110.0], ["M7", 73.280, 130.0], ["M7", 73.280, 150.0], ["M7", 73.280, 170.0], ["M7", 84.080, 10.0], ["M7", 84.080, 30.0], ["M7", 84.080, 50.0], ["M7", 84.080, 70.0], ["M7", 84.080, 90.0], ["M7", 84.080, 110.0], ["M7", 84.080, 130.0], ["M7", 84.080, 150.0], ["M7", 84.080, 170.0], ["M7", 94.880, 10.0], ["M7", 94.880, 30.0], ["M7", 94.880, 50.0], ["M7", 94.880, 70.0], ["M7", 94.880, 90.0], ["M7", 94.880, 110.0], ["M7", 94.880, 130.0], ["M7", 94.880, 150.0], ["M7", 94.880, 170.0], ["M7", 105.680, 10.0], ["M7", 105.680, 30.0], ["M7", 105.680, 50.0], ["M7", 105.680, 70.0], ["M7", 105.680, 90.0], ["M7", 105.680, 110.0], ["M7", 105.680, 130.0], ["M7", 105.680, 150.0], ["M7", 105.680, 170.0], ["M7", 116.480, 10.0], ["M7", 116.480, 30.0], ["M7", 116.480, 50.0], ["M7", 116.480, 70.0], ["M7", 116.480, 90.0], ["M7", 116.480, 110.0], ["M7", 116.480, 130.0], ["M7", 116.480, 150.0], ["M7", 116.480, 170.0], ["M7", 127.280, 10.0], ["M7", 127.280, 30.0], ["M7", 127.280, 50.0], ["M7", 127.280, 70.0], ["M7", 127.280, 90.0], ["M7", 127.280, 110.0], ["M7", 127.280, 130.0], ["M7", 127.280, 150.0], ["M7", 127.280, 170.0], ["M7", 138.080, 10.0], ["M7", 138.080, 30.0], ["M7", 138.080, 50.0], ["M7", 138.080, 70.0], ["M7", 138.080, 90.0], ["M7", 138.080, 110.0], ["M7", 138.080, 130.0], ["M7", 138.080, 150.0], ["M7", 138.080, 170.0], ["M7", 148.880, 10.0], ["M7", 148.880, 30.0], ["M7", 148.880, 50.0], ["M7", 148.880, 70.0], ["M7", 148.880, 90.0], ["M7", 148.880, 110.0], ["M7", 148.880, 130.0], ["M7", 148.880, 150.0], ["M7", 148.880, 170.0], ["M7", 159.680, 10.0], ["M7", 159.680, 30.0], ["M7", 159.680, 50.0], ["M7", 159.680, 70.0], ["M7", 159.680, 90.0], ["M7", 159.680, 110.0], ["M7", 159.680, 130.0], ["M7", 159.680, 150.0], ["M7", 159.680, 170.0], ["M7", 170.480, 10.0], ["M7", 170.480, 30.0], ["M7", 170.480, 50.0], ["M7", 170.480, 70.0], ["M7", 170.480, 90.0], ["M7", 170.480, 110.0], ["M7", 170.480, 130.0], ["M7", 170.480, 150.0], ["M7", 170.480, 170.0], ["M7", 181.280, 10.0], ["M7", 181.280, 30.0], ["M7", 181.280, 50.0], ["M7", 181.280, 70.0], ["M7", 181.280, 90.0], ["M7", 181.280, 110.0], ["M7", 181.280, 130.0], ["M7", 181.280, 150.0], ["M7", 181.280, 170.0], ["M7", 192.080, 10.0], ["M7", 192.080, 30.0], ["M7", 192.080, 50.0], ["M7", 192.080, 70.0], ["M7", 192.080, 90.0], ["M7", 192.080, 110.0], ["M7", 192.080, 130.0], ["M7", 192.080, 150.0], ["M7", 192.080, 170.0], ["M7", 202.880, 10.0], ["M7", 202.880, 30.0], ["M7", 202.880, 50.0], ["M7", 202.880, 70.0], ["M7", 202.880, 90.0], ["M7", 202.880, 110.0], ["M7", 202.880, 130.0], ["M7", 202.880, 150.0], ["M7", 202.880, 170.0], ["M7", 213.680, 10.0], ["M7", 213.680, 30.0], ["M7", 213.680, 50.0], ["M7", 213.680, 70.0], ["M7", 213.680, 90.0], ["M7", 213.680, 110.0], ["M7", 213.680, 130.0], ["M7", 213.680, 150.0], ["M7", 213.680, 170.0], ["M7", 224.480, 10.0], ["M7", 224.480, 30.0], ["M7", 224.480, 50.0], ["M7", 224.480, 70.0], ["M7", 224.480, 90.0], ["M7", 224.480, 110.0], ["M7", 224.480, 130.0], ["M7", 224.480, 150.0], ["M7", 224.480, 170.0], ["M7", 235.280, 10.0], ["M7", 235.280, 30.0], ["M7", 235.280, 50.0], ["M7", 235.280, 70.0], ["M7", 235.280, 90.0], ["M7", 235.280, 110.0], ["M7", 235.280, 130.0], ["M7", 235.280, 150.0], ["M7", 235.280, 170.0], ["M7", 246.080, 10.0], ["M7", 246.080, 30.0], ["M7", 246.080, 50.0], ["M7", 246.080, 70.0], ["M7", 246.080, 90.0], ["M7", 246.080, 110.0], ["M7", 246.080, 130.0], ["M7", 246.080, 150.0], ["M7", 246.080, 170.0], ["M7", 256.880, 10.0], ["M7", 256.880, 30.0], ["M7", 256.880, 50.0], ["M7", 256.880, 70.0], ["M7", 256.880, 90.0], ["M7", 256.880, 110.0], ["M7", 256.880, 130.0], ["M7", 256.880, 150.0], ["M7", 256.880, 170.0]]
+VSS = [["M7", 3.080, 20.0], ["M7", 3.080, 40.0], ["M7", 3.080, 60.0], ["M7", 3.080, 80.0], ["M7", 3.080, 100.0], ["M7", 3.080, 120.0], ["M7", 3.080, 140.0], ["M7", 3.080, 160.0], ["M7", 13.880, 20.0], ["M7", 13.880, 40.0], ["M7", 13.880, 60.0], ["M7", 13.880, 80.0], ["M7", 13.880, 100.0], ["M7", 13.880, 120.0], ["M7", 13.880, 140.0], ["M7", 13.880, 160.0], ["M7", 24.680, 20.0], ["M7", 24.680, 40.0], ["M7", 24.680, 60.0], ["M7", 24.680, 80.0], ["M7", 24.680, 100.0], ["M7", 24.680, 120.0], ["M7", 24.680, 140.0], ["M7", 24.680, 160.0], ["M7", 35.480, 20.0], ["M7", 35.480, 40.0], ["M7", 35.480, 60.0], ["M7", 35.480, 80.0], ["M7", 35.480, 100.0], ["M7", 35.480, 120.0], ["M7", 35.480, 140.0], ["M7", 35.480, 160.0], ["M7", 46.280, 20.0], ["M7", 46.280, 40.0], ["M7", 46.280, 60.0], ["M7", 46.280, 80.0], ["M7", 46.280, 100.0], ["M7", 46.280, 120.0], ["M7", 46.280, 140.0], ["M7", 46.280, 160.0], ["M7", 57.080, 20.0], ["M7", 57.080, 40.0], ["M7", 57.080, 60.0], ["M7", 57.080, 80.0], ["M7", 57.080, 100.0], ["M7", 57.080, 120.0], ["M7", 57.080, 140.0], ["M7", 57.080, 160.0], ["M7", 67.880, 20.0], ["M7", 67.880, 40.0], ["M7", 67.880, 60.0], ["M7", 67.880, 80.0], ["M7", 67.880, 100.0], ["M7", 67.880, 120.0], ["M7", 67.880, 140.0], ["M7", 67.880, 160.0], ["M7", 78.680, 20.0], ["M7", 78.680, 40.0], ["M7", 78.680, 60.0], ["M7", 78.680, 80.0], ["M7", 78.680, 100.0], ["M7", 78.680, 120.0], ["M7", 78.680, 140.0], ["M7", 78.680, 160.0], ["M7", 89.480, 20.0], ["M7", 89.480, 40.0], ["M7", 89.480, 60.0], ["M7", 89.480, 80.0], ["M7", 89.480, 100.0], ["M7", 89.480, 120.0], ["M7", 89.480, 140.0], ["M7", 89.480, 160.0], ["M7", 100.280, 20.0], ["M7", 100.280, 40.0], ["M7", 100.280, 60.0], ["M7", 100.280, 80.0], ["M7", 100.280, 100.0], ["M7", 100.280, 120.0], ["M7", 100.280, 140.0], ["M7", 100.280, 160.0], ["M7", 111.080, 20.0], ["M7", 111.080, 40.0], ["M7", 111.080, 60.0], ["M7", 111.080, 80.0], ["M7", 111.080, 100.0], ["M7", 111.080, 120.0], ["M7", 111.080, 140.0], ["M7", 111.080, 160.0], ["M7", 121.880, 20.0], ["M7", 121.880, 40.0], ["M7", 121.880, 60.0], ["M7", 121.880, 80.0], ["M7", 121.880, 100.0], ["M7", 121.880, 120.0], ["M7", 121.880, 140.0], ["M7", 121.880, 160.0], ["M7", 132.680, 20.0], ["M7", 132.680, 40.0], ["M7", 132.680, 60.0], ["M7", 132.680, 80.0], ["M7", 132.680, 100.0], ["M7", 132.680, 120.0], ["M7", 132.680, 140.0], ["M7", 132.680, 160.0], ["M7", 143.480, 20.0], ["M7", 143.480, 40.0], ["M7", 143.480, 60.0], ["M7", 143.480, 80.0], ["M7", 143.480, 100.0], ["M7", 143.480, 120.0], ["M7", 143.480, 140.0], ["M7", 143.480, 160.0], ["M7", 154.280, 20.0], ["M7", 154.280, 40.0], ["M7", 154.280, 60.0], ["M7", 154.280, 80.0], ["M7", 154.280, 100.0], ["M7", 154.280, 120.0], ["M7", 154.280, 140.0], ["M7", 154.280, 160.0], ["M7", 165.080, 20.0], ["M7", 165.080, 40.0], ["M7", 165.080, 60.0], ["M7", 165.080, 80.0], ["M7", 165.080, 100.0], ["M7", 165.080, 120.0], ["M7", 165.080, 140.0], ["M7", 165.080, 160.0], ["M7", 175.880, 20.0], ["M7", 175.880, 40.0], ["M7", 175.880, 60.0], ["M7", 175.880, 80.0], ["M7", 175.880, 100.0], ["M7", 175.880, 120.0], ["M7", 175.880, 140.0], ["M7", 175.880, 160.0], ["M7", 186.680, 20.0], ["M7", 186.680, 40.0], ["M7", 186.680, 60.0], ["M7", 186.680, 80.0], ["M7", 186.680, 100.0], ["M7", 186.680, 120.0], ["M7", 186.680, 140.0], ["M7", 186.680, 160.0], ["M7", 197.480, 20.0], ["M7", 197.480, 40.0], ["M7", 197.480, 60.0], ["M7", 197.480, 80.0], ["M7", 197.480, 100.0], ["M7", 197.480, 120.0], ["M7", 197.480, 140.0], ["M7", 197.480, 160.0], ["M7", 208.280, 20.0], ["M7", 208.280, 40.0], ["M7", 208.280, 60.0], ["M7", 208.280, 80.0], ["M7", 208.280, 100.0], ["M7", 208.280, 120.0], ["M7", 208.280, 140.0], ["M7", 208.280, 160.0], ["M7", 219.080, 20.0], ["M7", 219.080, 40.0], ["M7", 219.080, 60.0], ["M7", 219.080, 80.0], ["M7", 219.080, 100.0], ["M7", 219.080, 120.0], ["M7", 219.080, 140.0], ["M7", 219.080, 160.0], ["M7", 229.880, 20.0], ["M7", 229.880, 40.0], ["M7", 229.880, 60.0], ["M7", 229.880, 80.0], ["M7", 229.880, 100.0], ["M7", 229.880, 120.0], ["M7", 229.880, 140.0], ["M7", 229.880, 160.0], ["M7", 240.680, 20.0], ["M7", 240.680, 40.0], ["M7", 240.680, 60.0], ["M7", 240.680, 80.0], ["M7", 240.680, 100.0], ["M7", 240.680, 120.0], ["M7", 240.680, 140.0], ["M7", 240.680, 160.0], ["M7", 251.480, 20.0], ["M7", 251.480, 40.0], ["M7", 251.480, 60.0], ["M7", 251.480, 80.0], ["M7", 251.480, 100.0], ["M7", 251.480, 120.0], ["M7", 251.480, 140.0], ["M7", 251.480, 160.0]]
+# END OF POWER FEED POINTS
