@@ -212,6 +212,14 @@ module nyeri_tse_tb;
     return quotient;
   endfunction
 
+  function automatic logic [7:0] sat8(input longint value);
+    if (value > 127)
+      return 8'h7f;
+    if (value < -128)
+      return 8'h80;
+    return 8'(value);
+  endfunction
+
   function automatic logic [15:0] sat16(input longint value);
     if (value > 32767)
       return 16'h7fff;
@@ -1913,6 +1921,44 @@ module nyeri_tse_tb;
     push_random_frame(TAG_NONE);
     west_drain();
     reg_expect(ADDR_ERR_DROP, 0, "disarmed input stage ignores the frame");
+
+    // feature rounding at the largest shift, read back from history slot 0
+    check_features(4'hf);
+  endtask
+
+  // A frame whose bins sit at and around the rounding points of the shift.
+  // After a reset the first frame's features are copied to history slot 0.
+  task automatic check_features(input logic [3:0] shift);
+    logic [15:0] points [8];
+    logic [63:0] row;
+    logic [7:0]  expected;
+    longint      value;
+    string       kind;
+    points = '{16'h6000, 16'h4000, 16'hc000, 16'h2000, 16'h4001, 16'hbfff, 16'h7fff, 16'h8000};
+    reg_write(ADDR_FEAT_SHIFT, 32'(shift));
+    feat_model = 32'(shift);
+    write_ctrl(MODE_OPERATE | IRQ_FRAME_EN);
+    arm();
+    make_random_frame();
+    for (int bin = 0; bin < BINS; bin++)
+      random_frame[bin] = {points[bin % 8], points[(bin / 8) % 8]};
+    expect_random_output();
+    ready_mode = READY_HIGH;
+    push_random_frame(TAG_OUTPUT);
+    west_drain();
+    wait_south_done(DEADLINE_CYCLES);
+    wait_idle();
+    for (int bin = 0; bin < BINS; bin += 4) begin
+      read_aux_row(0, 64 + bin / 4, row);
+      for (int part = 0; part < 8; part++) begin
+        value = longint'($signed(part[0] ? random_frame[bin + part / 2][15:0] : random_frame[bin + part / 2][31:16]));
+        expected = sat8(rne(value, int'(shift)));
+        kind = part[0] ? "imaginary" : "real";
+        if (row[8 * part +: 8] !== expected)
+          fail($sformatf("feature of bin %0d (%s part %h) at shift %0d: got %h, expected %h", bin + part / 2,
+                         kind, 16'(value), shift, row[8 * part +: 8], expected));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
