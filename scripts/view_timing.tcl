@@ -116,3 +116,28 @@ proc write_view_top {path top cell ports instances shared} {
   puts $handle "endmodule"
   close $handle
 }
+
+# Setup and hold at every data input, with paths between the clocks and to
+# the outputs cut, as the views leave them out.
+proc input_checks {clocks data_inputs} {
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from ne $to} { set_false_path -from [get_clocks $from] -to [get_clocks $to] }
+    }
+  }
+  set_false_path -to [all_outputs]
+  set records {}
+  foreach name $data_inputs {
+    foreach time [pin_times report_required [get_ports $name]] {
+      lassign $time clock edge transition min_max value
+      if {$clock eq "unclocked"} continue
+      if {$min_max eq "max"} {
+        set period [get_property [get_clocks $clock] period]
+        lappend records [list setup $name $clock $edge $transition max [format %.3f [expr {$period - $value}]]]
+      } else {
+        lappend records [list hold $name $clock $edge $transition min $value]
+      }
+    }
+  }
+  return $records
+}

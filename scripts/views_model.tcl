@@ -70,24 +70,7 @@ foreach port [all_inputs] {
 }
 
 # INPUT CHECKS
-foreach from $clocks {
-  foreach to $clocks {
-    if {$from ne $to} { set_false_path -from [get_clocks $from] -to [get_clocks $to] }
-  }
-}
-set_false_path -to [all_outputs]
-foreach name $data_inputs {
-  foreach time [pin_times report_required [get_ports $name]] {
-    lassign $time clock edge transition min_max value
-    if {$clock eq "unclocked"} continue
-    if {$min_max eq "max"} {
-      set period [get_property [get_clocks $clock] period]
-      lappend records [list setup $name $clock $edge $transition max [format %.3f [expr {$period - $value}]]]
-    } else {
-      lappend records [list hold $name $clock $edge $transition min $value]
-    }
-  }
-}
+lappend records {*}[input_checks $clocks $data_inputs]
 
 # DELAYS
 foreach name $unclocked_inputs {
