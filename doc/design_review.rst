@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it. They worked concrete cases through the plan and reported only faults
-they could show. A second review of the plan added the cases SR-1 to SR-3.
+they could show. A second review of the plan added the cases SR-1 to SR-3, and the
+first full sign-off added SR-4 to SR-6.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -116,6 +117,34 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        zero.
      - ``compute_reset`` (frames after reset match the model started from
        zero, with SRAMs starting random)
+   * - SR-4
+     - The crossing check found that the direct reset, through
+       ``south_valid``, also reaches the south handshake: the mask
+       applier's queue pointers, credit count and two clock-gate enables
+       can change at an asynchronous assertion.
+     - low
+     - None. Everything it can disturb holds no state that outlives the
+       reset, and the delayed synchronous reset clears it two cycles
+       later. The crossing is listed with that reason.
+     - sign-off crossings (listed as other); ``compute_reset`` and
+       ``port_reset`` (resets in mid-traffic)
+   * - SR-5
+     - The die width (260.013 um) was a multiple of neither the site nor
+       the vertical track pitches, so the tracks of abutted copies did not
+       line up.
+     - medium
+     - The outline is frozen at 260.928 x 173.952 um, a width of 151 times
+       1.728 um, the least common multiple of the site and the M1 to M7
+       vertical pitches.
+     - own abutment and pin order checks (R02)
+   * - SR-6
+     - In layout each scan output was wired straight to its chain's last
+       flip-flop, so the final netlist toggled ``scan_out`` in functional
+       mode while the RTL ties it low, and the bench failed on the final
+       netlist.
+     - low
+     - Each scan output is the AND of its chain's end and ``scan_en``.
+     - sign-off gatesim and power runs on the final netlist (R02)
 
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the

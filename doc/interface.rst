@@ -125,7 +125,8 @@ Ports
      - in, out
      - 8 each
      - shift clocks
-     - chains 0 to 6 on clk, chain 7 on ctrl_clk
+     - chains 0 to 6 on clk, chain 7 on ctrl_clk. scan_out is low while
+       scan_en is low
 
 Streams
 -------

@@ -405,8 +405,10 @@ domain's outputs that must fall even with the clock stopped: ``south_valid``
 and the compute side's acknowledge in the ``clk`` domain, ``reg_ack`` and
 ``reg_irq`` in the ``ctrl_clk`` domain. Two further plain flip-flops delay
 it into the domain's synchronous reset, so that the asynchronous edge reaches
-no SRAM control register or clock-gate enable. The forced outputs stay low
-until that delayed reset ends. All other registers reset synchronously, by
+no SRAM control register. Through the south handshake it does reach the mask
+applier's queue pointers and two of its clock-gate enables, and whatever it
+disturbs there at assertion is cleared by the delayed reset two cycles
+later. The forced outputs stay low until that delayed reset ends. All other registers reset synchronously, by
 the third clock edge after the reset input falls, and every clock gate is
 enabled while its domain is in reset. In test mode (``test_mode`` = 1) the
 synchronizers are bypassed and the reset inputs act directly.
@@ -433,7 +435,11 @@ Scan has eight chains: chains 0 to 6 hold ``clk`` flip-flops and chain 7
 the ``ctrl_clk`` flip-flops. No chain mixes domains, and none ends on a
 synchronizer's first stage. ``scan_en`` selects shift and enables every
 clock gate. ``test_mode`` bypasses the reset synchronizers. The chains are
-stitched after placement, so ``scan_out`` is tied low in the RTL.
+stitched after placement, so ``scan_out`` is tied low in the RTL. In the
+layout each ``scan_out`` is the AND of its chain's last flip-flop and
+``scan_en``, so the outputs stay low in functional mode as in the RTL.
+Because the scan flip-flops have only an inverted output, a chain of odd
+length inverts.
 
 Units
 -----
@@ -589,6 +595,21 @@ they are paired face to face around three channels:
   such rows get no taps, and channel mouths get partial blockages.
 - Signal routing uses M1 to M7, and M8 and M9 stay free for the chip's grid.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with run R02. From then on the outline and the pin order
+stay as they are, and an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
+
+- The die is 260.928 x 173.952 um (1.5:1) and the core 1.080 to 259.848 um
+  by 1.080 to 172.800 um (636 rows). The width is a multiple of 1.728 um,
+  the least common multiple of the 0.054-um site and the 0.036, 0.048 and
+  0.064-um vertical track pitches, so that abutted copies share one
+  placement and routing grid. Starting utilization is about 52.6%.
+- The pin order is listed in the pin order table, which the flow's own
+  check compares with every routed layout.
+
 Clock tree
 ----------
 
@@ -610,7 +631,10 @@ Power grid
 
 M1 and M2 carry the rails, M5 and M6 straps cover the core and the macros to
 reach their M4 pins, and M7 straps are the block's supply pins. The chip's
-M8 straps cross them and are the feed points for drop analysis. The static
+M8 straps cross them and are the feed points for drop analysis. We assume
+horizontal M8 straps with one strap of each rail every 20 um, VDD at 10 um
+plus multiples of 20 um and VSS 10 um above, which gives 216 VDD and 192 VSS
+feed points. A chip grid with sparser M8 straps must be analysed again. The static
 drop is at most 3% per rail at SS. The macros count 2.5, 1.5 and 1.0 mW
 (256 x 256, 256 x 128, 256 x 64) on top of their own Liberty power, and any
 power or drop figure that rests on the typical-only SRAM views is an

@@ -70,3 +70,13 @@ named in their record.
      - 0 (10 slew misses)
      - 45,071 die (57.4%)
      - ``r01_first_route.rst``
+   * - R02
+     - 8f53939, frozen outline
+     - GDS, whole sign-off
+     - +18.9 (SS)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 45,389 die (57.0%)
+     - ``r02_rtl_freeze.rst``
