@@ -135,8 +135,14 @@ FF ends in the clk domain at +10.7 ps. The worst crossing path, ctrl_clk to
 clk on ``u_csr.access_wdata`` under its 943 ps bound, has +160 ps; it
 carries seven hold buffers because shift mode times both clocks together.
 
+A ``make signoff`` in a fresh clone of commit 0f2e5ec, with an empty build
+folder, rebuilt the block to GDS with the same figures (setup +18.9 ps,
+hold +10.7 ps, 65,047 cells, 53.9 mW), passed every own check and gave
+SIGNOFF PASS with the record check comparing against
+``runs/signoff.csv``. The lock check had nothing to compare there.
+
 Own checks on R02: clock report (insertion 335.3 ps, skew 39.5 ps at SS),
-SLVT share 6.9%, four-state check, scan shift through all eight chains,
+SLVT share 5.7%, four-state check, scan shift through all eight chains,
 views against the extracted timing (2,682 values, worst 1.0 ps), abutment
 (34 pins, worst hop slack +98.9 ps hold at FF) and the frozen pin order all
 passed.
