@@ -78,6 +78,10 @@ max = 318000
 figure = "bench_passthrough_cycles"
 max = 3
 
+[[goal]]
+figure = "die_area_um2"
+max = 45389
+
 [power]
 corner = "SS"
 
