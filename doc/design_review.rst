@@ -82,13 +82,15 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - No clock tap served the southwest band, which sat 126 um from the
        nearest tap.
      - medium
-     - A fifth tap for the west south band, length-matched branches.
+     - A fifth tap for the west south band. The five branches have the same
+       repeaters, spaced along paths of the same length.
      - clock tree run at SS (insertion, skew, port register latency)
    * - DR-11
      - Three equal channels overfilled the lane channels beside 1,046 M4
        pins each.
      - medium
-     - Lane channels 31.5 um, activation channel 16.5 um.
+     - Lane channels 31.5 um, activation channel 16.5 um, in that ratio
+       over the core's width (36.6 and 19.2 um in R02).
      - global placement and global route density per channel (runs/)
    * - SR-1
      - Enrollment ran the encoder through the conditioning array with
@@ -105,8 +107,9 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        could write a staged row to row 0 or shorten a gated clock pulse.
      - high
      - Two plain flip-flops delay the synchronizer output into the
-       synchronous reset. Only south_valid and the acknowledge see the
-       direct output.
+       synchronous reset. Only south_valid, the acknowledge
+       and the compute-up level see the direct output, and through
+       south_valid the south handshake (SR-4).
      - sign-off crossings (reset scheme); ``compute_reset``
    * - SR-3
      - GRU state and feature history in SRAM had no defined start, so the
@@ -120,8 +123,9 @@ the testbench run (``+test=NAME``) or flow run that covers it.
    * - SR-4
      - The crossing check found that the direct reset, through
        ``south_valid``, also reaches the south handshake: the mask
-       applier's queue pointers, credit count and two clock-gate enables
-       can change at an asynchronous assertion.
+       applier's queue pointers, credit count and four clock-gate enables,
+       and the sequencer's phase and frame-done registers, can change at an
+       asynchronous assertion.
      - low
      - None. Everything it can disturb holds no state that outlives the
        reset, and the delayed synchronous reset clears it two cycles

@@ -399,19 +399,24 @@ Clocks and resets
 ``ctrl_clk`` (5 ns), asynchronous to it, runs the register port. Each domain
 has its own reset input, asserted low and asynchronously.
 
-Each reset input passes through a synchronizer whose output falls at once and
-rises two clock edges after the input rises. That output only forces the
+Each reset input passes through a synchronizer whose output falls at once
+and rises two clock edges after the input rises. That output only forces the
 domain's outputs that must fall even with the clock stopped: ``south_valid``
-and the compute side's acknowledge in the ``clk`` domain, ``reg_ack`` and
-``reg_irq`` in the ``ctrl_clk`` domain. Two further plain flip-flops delay
-it into the domain's synchronous reset, so that the asynchronous edge reaches
-no SRAM control register. Through the south handshake it does reach the mask
-applier's queue pointers and two of its clock-gate enables, and whatever it
-disturbs there at assertion is cleared by the delayed reset two cycles
-later. The forced outputs stay low until that delayed reset ends. All other registers reset synchronously, by
-the third clock edge after the reset input falls, and every clock gate is
-enabled while its domain is in reset. In test mode (``test_mode`` = 1) the
-synchronizers are bypassed and the reset inputs act directly.
+and the compute side's acknowledge and compute-up levels in the ``clk``
+domain, ``reg_ack`` and ``reg_irq`` in the ``ctrl_clk`` domain.
+``reg_rdata`` is gated by ``reg_ack``, so it falls to 0 with it. Two further
+plain flip-flops delay the output into the domain's synchronous reset, so
+that the asynchronous edge reaches no SRAM control register. Through
+``south_valid`` and the south handshake it does reach the mask applier's
+queue pointers and credit count, four of its clock-gate enables (the
+pipeline gate and the three queue entry gates) and the sequencer's phase and
+frame-done registers. The sign-off crossing check lists these, and whatever
+the edge disturbs there at assertion is cleared by the delayed reset two
+cycles later. The forced outputs stay low until that delayed reset ends. All
+other registers reset synchronously, by the third clock edge after the reset
+input falls, and every clock gate is enabled while its domain is in reset.
+In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
+reset inputs act directly.
 
 Reset of the compute domain alone
   The engine stops, the frame in progress is lost and ``south_valid`` falls.
@@ -431,15 +436,16 @@ Reset of the control domain alone
 Test
 ----
 
-Scan has eight chains: chains 0 to 6 hold ``clk`` flip-flops and chain 7
-the ``ctrl_clk`` flip-flops. No chain mixes domains, and none ends on a
-synchronizer's first stage. ``scan_en`` selects shift and enables every
-clock gate. ``test_mode`` bypasses the reset synchronizers. The chains are
-stitched after placement, so ``scan_out`` is tied low in the RTL. In the
-layout each ``scan_out`` is the AND of its chain's last flip-flop and
-``scan_en``, so the outputs stay low in functional mode as in the RTL.
-Because the scan flip-flops have only an inverted output, a chain of odd
-length inverts.
+Scan has eight chains: chains 0 to 6 hold ``clk`` flip-flops (1,693 or 1,694
+each in R02) and chain 7 the 86 ``ctrl_clk`` flip-flops. No chain mixes
+domains, and the flip-flops of the synchronizers stay out of the chains.
+``scan_en`` selects shift and enables every clock gate. ``test_mode``
+bypasses the reset synchronizers. The chains are stitched after global
+placement, so ``scan_out`` is tied low in the RTL. In the layout each
+``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``, so
+the outputs stay low in functional mode as in the RTL. Because the scan
+flip-flops have only an inverted output, a chain of odd length inverts
+(chains 0 and 3 in R02).
 
 Units
 -----
@@ -556,8 +562,9 @@ of setup uncertainty.
   multiply and a 40-bit add do not fit one cycle at SS.
 - Gate and mask lanes: multiply, add and round, saturate, in at least three
   stages.
-- Pass-through: west register at the west edge, middle register at the
-  centre, east register at the east edge.
+- Pass-through: west register, middle register, east register. Placement
+  holds the west and east registers in 12-um bands at their edges beside
+  the pin window, and places the middle register by timing.
 - Register port: the compute side takes address and data only after the
   synchronized request, so these cross as a qualified bus.
 
@@ -566,7 +573,7 @@ Floorplan
 
 The core is a 1.5:1 rectangle sized for 53% starting utilization of the
 synthesized cells and the eight macros (15,386 um2 of macros). The first
-synthesis gave about 53,300 cells and 7,700 um2 of cell area (run S01),
+synthesis gave about 53,500 cells and 7,700 um2 of cell area (run S01),
 28% above the plan's estimate of 6,000 um2, mostly in the conditioning
 array. The planned size is corrected to that figure, so the core is about
 258 x 171 um and the die about 260 x 173 um, instead of 246 x 164 um. The six
@@ -579,21 +586,25 @@ they are paired face to face around three channels:
 - W0, A0 and W2 are placed S (pins east), W1, A1 and W3 FS (pins west).
   Both put the clock, address and control pins at the macro's south end,
   next to the clock trunk and the sequencer.
-- The lane channels are 31.5 um wide (16 lanes, two row registers and the
-  SRAM input hold cells) and the activation channel 16.5 um, in that ratio
-  if the core grows.
-- The south band holds the input stage at the west edge, the pass-through
-  bus at mid-height, the sequencer under the activation channel, the
-  conditioning array, gate unit, embedding unit, the two aux macros near
-  their users, the mask applier and the south pins east of centre, and the
-  ``ctrl_clk`` domain under the activation channel's mouth.
+- The lane channels are planned at 31.5 um (16 lanes, two row registers
+  and the SRAM input hold cells) and the activation channel at 16.5 um. The
+  floorplan keeps that ratio and spreads the core's spare width over them,
+  which gives 36.6 and 19.2 um in R02.
+- The south band holds the two aux macros on the south edge, at 18% and 74%
+  of the core width. Placement fixes only the west and east port registers,
+  in 12-um bands at their edges. The rest of the logic, with the input stage,
+  sequencer, conditioning array, gate unit, embedding unit, mask applier and
+  the ``ctrl_clk`` domain, is placed by timing without fences.
 - West and east pins share one y window in the south band on M4, at equal
   tracks, so that neighbours in the row abut. North pins (register port)
-  enter at the activation channel. Clock, reset, scan and south stream pins
-  are on the south edge, the clock at the west corner.
-- Each macro has a halo. Gaps under 14 um get a placement blockage, since
-  such rows get no taps, and channel mouths get partial blockages.
-- Signal routing uses M1 to M7, and M8 and M9 stay free for the chip's grid.
+  enter at the activation channel. ``clk``, ``rst_n``, scan and south
+  stream pins are on the south edge, ``clk`` at the west corner.
+  ``ctrl_clk`` and ``ctrl_rst_n`` enter with the register port.
+- Each macro has a 1-um halo. Gaps under 14 um get a hard placement
+  blockage, since such rows get no taps. The channel mouths get partial
+  blockages (50% density) for global placement, which turn soft after it.
+- Signal routing uses M2 to M7 and the clock M4 to M7. M8 and M9 stay free
+  for the chip's grid.
 
 RTL freeze
 ~~~~~~~~~~
@@ -613,35 +624,58 @@ or a failing test, named in its commit.
 Clock tree
 ----------
 
-The clock pin is at the southwest corner. A trunk on M6 and M7 with a
-double-width rule runs east along the south band to the centre, and
-length-matched branches feed five taps: the west south band (input stage
-and west port registers), lanes 0-15, the activation channel and sequencer,
-lanes 16-31 and the east south band. Clock gates sit directly below the
-taps, with their leaf clusters below them. The SRAM clock pins hang on the
+The clock pin is at the southwest corner. A buffered trunk runs north from
+the pin to the middle of the south band and east along it to a hub halfway
+across the core. Five branches start at the hub and feed five taps: the west
+south band (input stage and west port registers), lanes 0-15, the activation
+channel, lanes 16-31 and the east south band. The buffers of every branch
+are spaced along paths of the same length, the shorter ones taking a detour
+sideways at the hub, so every branch has the same repeaters. The router
+joins the buffers by its own routes, so the branch wires are not matched
+exactly. Trunk and branches are routed on M4 to M7 with double spacing and
+single width, since the kit's width tables on those layers jump from the
+least width to five times it.
+
+Each register belongs to its nearest tap, and each clock gate to the tap
+nearest the centre of its registers. The gates stand in a row just below
+their tap, and each tap also drives one root buffer for its ungated
+registers. The tree builder balances the trees below the gates and roots
+with a 30-ps skew bound. Buffers are then added below the early roots, one a
+round for up to 12 rounds, to bring every tree's mean arrival at SS within
+10 ps of the latest. Each SRAM clock pin gets a buffer of its own at the pin,
+driven from the net above the nearest leaf buffer, so the SRAMs hang on the
 register tree, not on a separate macro tree.
 
-At SS the insertion delay is at most 350 ps and the skew at most 80 ps over
-every register and macro clock pin, so that neighbours in the row balance.
+At SS, TT and FF the insertion delay is at most 350 ps and the skew at most
+80 ps over every register and macro clock pin, so that neighbours in the row
+balance (R02 at SS: 335.3 ps and 39.5 ps).
 The west and east port registers also stay within sign-off's window around
 the mean arrival. SLVT clock buffers are allowed on the tree.
 
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 and M6 straps cover the core and the macros to
-reach their M4 pins, and M7 straps are the block's supply pins. The chip's
-M8 straps cross them and are the feed points for drop analysis. We assume
-horizontal M8 straps with one strap of each rail every 20 um, VDD at 10 um
-plus multiples of 20 um and VSS 10 um above, which gives 216 VDD and 192 VSS
-feed points. A chip grid with sparser M8 straps must be analysed again. The static
-drop is at most 3% per rail at SS. The macros count 2.5, 1.5 and 1.0 mW
-(256 x 256, 256 x 128, 256 x 64) on top of their own Liberty power, and any
-power or drop figure that rests on the typical-only SRAM views is an
-estimate.
+M1 and M2 carry the rails, and M5 and M6 straps at 5.4 um cover the core.
+Over the macros, M5 straps at 2.7 um reach their M4 supply pins and join the
+core's M6. The M7 straps (0.544 um wide, each rail every 10.8 um) are the
+block's supply pins. The chip's M8 straps cross them and are the feed points
+for drop analysis. We assume horizontal M8 straps with one strap of each
+rail every 20 um, VDD at 10 um plus multiples of 20 um and VSS 10 um above,
+which gives 216 VDD and 192 VSS feed points. A chip grid with sparser M8
+straps must be analysed again. The static drop is at most 3% per rail at SS.
+The macros count 2.5, 1.5 and 1.0 mW (256 x 256, 256 x 128, 256 x 64) on top
+of their own Liberty power, and any power or drop figure that rests on the
+typical-only SRAM views is an estimate.
 
 Threshold voltage
 -----------------
 
-LVT is the base flavour, RVT recovers leakage on paths with slack, and SLVT
-is held to at most 25% of the cells.
+Synthesis maps to LVT and SLVT only. Offered RVT as well, it built three
+quarters of the cells in RVT and placement missed by 72 ps (runs P02 and
+P03). The router's sizing in timing-driven global placement then turns most
+LVT cells into RVT, and the later repairs size within all three flavours.
+No flow script asks for these swaps. The R02 layout holds 78.4% RVT, 15.9%
+LVT and 5.7% SLVT of its 65,047 cells, and SLVT is held to at most 25%.
+
+No step of the flow recovers leakage on paths with slack. That recovery is a
+later job.

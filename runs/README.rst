@@ -28,7 +28,7 @@ named in their record.
      -
      -
      -
-     - 23,086 (7,700 cells)
+     - 23,086 (7,700 in cells)
      - ``s01_first_synthesis.rst``
    * - P01
      - 570aab5 before the readback register
