@@ -6,9 +6,9 @@ file mkdir $out
 
 # LIBRARIES
 # The first file sets the units (ps, fF), so LVT comes first and the macros last.
-# RVT is left to placement's repair and later leakage recovery: with it here,
-# synthesis built three quarters of the cells in RVT and placement missed by
-# 72 ps, against 1 ps with LVT and SLVT alone (runs P02 and P03).
+# RVT stays out of synthesis: with it here, synthesis built three quarters of
+# the cells in RVT and placement missed by 72 ps, against 1 ps with LVT and
+# SLVT alone (runs P02 and P03). The router's sizing brings RVT in later.
 foreach vt {LVT SLVT} {
   foreach family {INVBUF SIMPLE AO OA} {
     read_liberty [lindex [lsort [glob $libdir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]] 0]
