@@ -38,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: ci-scan all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -66,7 +66,7 @@ rtl-check:
 
 # SYNTHESIS
 $(SYN)/inputs.sha: FORCE
-	$(call stamp,$@,design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
 
 $(SYN)/$(TOP).v: $(SYN)/inputs.sha
 	rm -rf $(SYN)/stages
@@ -155,26 +155,37 @@ final: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 
 # VIEWS
-# A timing view for each corner, each in a session of its own, and the
-# abstract beside the slow one.
+# A timing view for each corner and mode, each in a session of its own, and
+# the abstract beside the slow functional one.
 corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
 VIEW_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SHIFT_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
+VIEW_SHIFT_STAMPS = $(foreach corner,$(CORNERS),$(VIEWS)/shift_$(corner).sha)
 VIEW_LEF = $(VIEWS)/$(TOP).lef
 
 $(VIEWS)/%.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/%.sha
-	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
+	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ MODE=func SDC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
 	CORNER=$(call corner_name,$*) LEF=$(if $(filter ss,$*),$(VIEW_LEF)) THREADS=$(THREADS) \
 		$(call place_and_route,flow/views.tcl,$(VIEWS)/$*.log) > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# Shift-mode views (scan ports, both clocks at the shift period)
+$(VIEW_SHIFT_STAMPS): $(VIEWS)/shift_%.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_SHIFT),$(ROUTER_VERSION))
+
+$(VIEW_SHIFT_LIBS): $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/shift_%.sha
+	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ MODE=shift SDC=$(SDC_SHIFT) SPEF_STEM=$(PNR)/6_final \
+	CORNER=$(call corner_name,$*) THREADS=$(THREADS) \
+		$(call place_and_route,flow/views.tcl,$(VIEWS)/shift_$*.log) > /dev/null || { tail -20 $(VIEWS)/shift_$*.log; exit 1; }
 
 $(VIEW_LEF): $(VIEWS)/$(TOP)_ss.lib
 	@test -s $@ || { echo "$@ was not written" >&2; exit 1; }
 
-views: $(VIEW_LIBS) $(VIEW_LEF)
+views: $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF)
 
-.SECONDARY: $(foreach corner,$(CORNERS),$(VIEWS)/$(corner).sha)
+.SECONDARY: $(foreach corner,$(CORNERS),$(VIEWS)/$(corner).sha) $(VIEW_SHIFT_STAMPS)
 
 # PICTURE
 # The whole layout, and a small copy for the run records.
@@ -228,7 +239,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP).function
 
 floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
+	@$(MAKE) --no-print-directory check-floorplan
 
 # The scan shift runs on the placed netlist, since CI stops at placement.
 ci-scan: $(PNR)/3_place.v
@@ -239,21 +250,37 @@ ci: ci-function synth place equivalence early floorplan-check ci-scan
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
 # and the four-state check of the RTL after reset.
+# Each check-NAME target judges the files already built and rebuilds nothing,
+# so that it also runs in a copy that holds only some of the built files. The
+# stamped NAME.pass targets bring their inputs up to date and then call it.
+.PHONY: check-floorplan check-clock check-vt check-xcheck check-scan check-pins check-views check-abutment
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
+
 $(OWN)/clock.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) scripts/clock_report.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
 
-$(OWN)/clock.pass: $(OWN)/clock.sha
+check-clock:
+	@mkdir -p $(OWN)
 	IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
 		$(call place_and_route,scripts/clock_report.tcl,$(OWN)/clock.log) > /dev/null || { grep "^CLOCK" $(OWN)/clock.log; exit 1; }
 	@grep "^CLOCK" $(OWN)/clock.log
+
+$(OWN)/clock.pass: $(OWN)/clock.sha
+	@$(MAKE) --no-print-directory check-clock
 	@grep "^CLOCK PASS" $(OWN)/clock.log > $@
 
 $(OWN)/vt.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.def scripts/vt_share.py,)
 
-$(OWN)/vt.pass: $(OWN)/vt.sha
+check-vt:
+	@mkdir -p $(OWN)
 	$(PYTHON) scripts/vt_share.py $(PNR)/6_final.def > $(OWN)/vt.log 2>&1 || { cat $(OWN)/vt.log; exit 1; }
 	@cat $(OWN)/vt.log
+
+$(OWN)/vt.pass: $(OWN)/vt.sha
+	@$(MAKE) --no-print-directory check-vt
 	@grep "^VT PASS" $(OWN)/vt.log > $@
 
 XCHECK_TOP = nyeri_tse_xcheck_tb
@@ -262,11 +289,16 @@ XCHECK_FILES = tb/$(XCHECK_TOP).sv $(RTL_FILES) $(CELL_MODELS)
 $(OWN)/xcheck.sha: FORCE
 	$(call stamp,$@,$(XCHECK_FILES) tools/tools.mk,$(SIMULATOR_VERSION))
 
-$(OWN)/xcheck.pass: $(OWN)/xcheck.sha
+check-xcheck:
+	@mkdir -p $(OWN)
 	$(call simulate_four_state,$(XCHECK_TOP),$(XCHECK_FILES),$(OWN)/xcheck.log) || { tail -20 $(OWN)/xcheck.log; exit 1; }
 	@grep -qx 'XCHECK PASS' $(OWN)/xcheck.log || { tail -20 $(OWN)/xcheck.log; exit 1; }
 	@! grep -q 'XCHECK FAIL' $(OWN)/xcheck.log || { grep 'XCHECK FAIL' $(OWN)/xcheck.log; exit 1; }
-	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log | tee $@
+	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log
+
+$(OWN)/xcheck.pass: $(OWN)/xcheck.sha
+	@$(MAKE) --no-print-directory check-xcheck
+	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log > $@
 
 # SCAN SHIFT
 # Shift through every scan chain of the routed netlist, in the order of the
@@ -275,6 +307,9 @@ $(OWN)/xcheck.pass: $(OWN)/xcheck.sha
 SCAN_TOP = nyeri_tse_scan_tb
 SCAN_NETLIST = $(PNR)/6_final.v
 SCAN_CHAINS = $(PNR)/3_place.scan_chains.txt
+
+$(SCAN_CHAINS): $(PNR)/3_place.odb ;
+
 SCAN_DIR = $(OWN)/scan
 SCAN_KIT_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
 SCAN_FILES = tb/$(SCAN_TOP).sv $(SCAN_DIR)/cells.v $(SCAN_KIT_MODELS) $(CELL_MODELS) $(SCAN_NETLIST)
@@ -283,6 +318,10 @@ $(OWN)/scan.sha: $(SCAN_NETLIST) FORCE
 	$(call stamp,$@,$(SCAN_NETLIST) $(SCAN_CHAINS) tb/$(SCAN_TOP).sv scripts/scan_bench.py $(CELL_MODELS) $(SCAN_KIT_MODELS) tools/tools.mk,$(SIMULATOR_VERSION))
 
 $(OWN)/scan.pass: $(OWN)/scan.sha
+	@$(MAKE) --no-print-directory check-scan
+	@grep -x "SCAN PASS" $(SCAN_DIR)/sim.log > $@
+
+check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/cells.v $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/sim.log
 	$(PYTHON) scripts/scan_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
@@ -291,7 +330,7 @@ $(OWN)/scan.pass: $(OWN)/scan.sha
 		|| { grep "^SCAN" $(SCAN_DIR)/sim.log || tail -20 $(SCAN_DIR)/sim.log; exit 1; }
 	@grep "^SCAN" $(SCAN_DIR)/sim.log
 	@! grep -q "^SCAN FAIL" $(SCAN_DIR)/sim.log
-	@grep -x "SCAN PASS" $(SCAN_DIR)/sim.log > $@
+	@grep -qx "SCAN PASS" $(SCAN_DIR)/sim.log
 
 # PIN ORDER
 # The outline and pin order are frozen: the routed DEF must give the
@@ -299,62 +338,214 @@ $(OWN)/scan.pass: $(OWN)/scan.sha
 $(OWN)/pins.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.def scripts/pin_order.py doc/pin_order.rst,)
 
-$(OWN)/pins.pass: $(OWN)/pins.sha
+check-pins:
+	@mkdir -p $(OWN) && rm -f $(OWN)/pins.log
 	$(PYTHON) scripts/pin_order.py $(PNR)/6_final.def $(OWN)/pin_order.rst
 	@diff -u doc/pin_order.rst $(OWN)/pin_order.rst > $(OWN)/pins.diff \
 		|| { head -40 $(OWN)/pins.diff; echo "PINS FAIL the layout's outline or pin order differs from doc/pin_order.rst"; exit 1; }
-	@echo "PINS PASS outline and pin order as frozen" | tee $@
+	@echo "PINS PASS outline and pin order as frozen" | tee $(OWN)/pins.log
+
+$(OWN)/pins.pass: $(OWN)/pins.sha
+	@$(MAKE) --no-print-directory check-pins
+	@cp $(OWN)/pins.log $@
 
 # VIEW AND ABUTMENT CHECKS
-# The timing views against the block's own extracted timing at each corner,
-# and two blocks abutted east to west from the abstract and the views.
-$(OWN)/views.sha: $(VIEW_LIBS) FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(VIEW_LIBS) scripts/views_block.tcl scripts/views_model.tcl scripts/view_timing.tcl scripts/views_check.py $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+# The timing views against the block's own extracted timing at each corner
+# in both modes, and two blocks abutted east to west from the abstract and the views.
+$(OWN)/views.sha: $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) scripts/views_block.tcl scripts/views_model.tcl scripts/view_timing.tcl scripts/views_check.py $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
 
 $(OWN)/views.pass: $(OWN)/views.sha
-	@rm -rf $@ $(OWN)/views_check && mkdir -p $(OWN)/views_check
-	@for corner in $(CORNERS); do \
-	  IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final CORNER=$$corner OUT_DIR=$(OWN)/views_check \
-	    $(call place_and_route,scripts/views_block.tcl,$(OWN)/views_check/$$corner.block.log) > /dev/null \
-	    || { tail -20 $(OWN)/views_check/$$corner.block.log; exit 1; }; \
-	  VIEW_LIB=$(VIEWS)/$(TOP)_$$corner.lib CORNER=$$corner OUT_DIR=$(OWN)/views_check \
-	    $(call place_and_route,scripts/views_model.tcl,$(OWN)/views_check/$$corner.view.log) > /dev/null \
-	    || { tail -20 $(OWN)/views_check/$$corner.view.log; exit 1; }; \
+	@rm -f $@
+	@$(MAKE) --no-print-directory check-views
+	@grep "^VIEWS PASS" $(OWN)/views_check/views.log > $@
+
+check-views:
+	@rm -rf $(OWN)/views_check && mkdir -p $(OWN)/views_check
+	@for view in $(CORNERS) $(addprefix shift_,$(CORNERS)); do \
+	  case $$view in shift_*) mode=shift; sdc=$(SDC_SHIFT);; *) mode=func; sdc=$(SDC_FUNC);; esac; \
+	  corner=$${view#shift_}; \
+	  IN_DB=$(PNR)/6_final.odb SDC=$$sdc MODE=$$mode SPEF_STEM=$(PNR)/6_final CORNER=$$corner OUT_DIR=$(OWN)/views_check \
+	    $(call place_and_route,scripts/views_block.tcl,$(OWN)/views_check/$$view.block.log) > /dev/null \
+	    || { tail -20 $(OWN)/views_check/$$view.block.log; exit 1; }; \
+	  VIEW_LIB=$(VIEWS)/$(TOP)_$$view.lib MODE=$$mode CORNER=$$corner OUT_DIR=$(OWN)/views_check \
+	    $(call place_and_route,scripts/views_model.tcl,$(OWN)/views_check/$$view.view.log) > /dev/null \
+	    || { tail -20 $(OWN)/views_check/$$view.view.log; exit 1; }; \
 	done
-	@$(PYTHON) scripts/views_check.py $(OWN)/views_check $(CORNERS) > $(OWN)/views_check/views.log 2>&1 \
+	@$(PYTHON) scripts/views_check.py $(OWN)/views_check $(CORNERS) $(addprefix shift_,$(CORNERS)) > $(OWN)/views_check/views.log 2>&1 \
 	  || { cat $(OWN)/views_check/views.log; exit 1; }
 	@cat $(OWN)/views_check/views.log
-	@grep "^VIEWS PASS" $(OWN)/views_check/views.log > $@
 
 $(OWN)/abutment.sha: $(VIEW_LIBS) $(VIEW_LEF) FORCE
 	$(call stamp,$@,$(VIEW_LEF) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/abutment.tcl scripts/view_timing.tcl flow/settings.tcl flow/kit.tcl $(SDC_FUNC),$(ROUTER_VERSION))
 
-$(OWN)/abutment.pass: $(OWN)/abutment.sha
-	@rm -rf $@ $(OWN)/abutment && mkdir -p $(OWN)/abutment
+check-abutment:
+	@rm -rf $(OWN)/abutment && mkdir -p $(OWN)/abutment
 	VIEW_LEF=$(VIEW_LEF) VIEW_STEM=$(VIEWS)/$(TOP) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(OWN)/abutment \
 		$(call place_and_route,scripts/abutment.tcl,$(OWN)/abutment/abutment.log) > /dev/null \
 		|| { grep "^ABUTMENT" $(OWN)/abutment/abutment.log; exit 1; }
 	@sed -n '/^ABUTMENT u_west/,$$p' $(OWN)/abutment/abutment.log
+
+$(OWN)/abutment.pass: $(OWN)/abutment.sha
+	@rm -f $@
+	@$(MAKE) --no-print-directory check-abutment
 	@grep "^ABUTMENT PASS" $(OWN)/abutment/abutment.log > $@
 
 checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/scan.pass $(OWN)/pins.pass \
-	$(OWN)/views.pass $(OWN)/abutment.pass
+	$(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass
+
+# PATH GROUPS AND FEED PITCH
+# Worst path of each path group, setup at SS and hold at FF in both modes,
+# on the extracted layout, leakage at SS and TT, and the static drop for
+# wider chip M8 pitches. These read the layout as it stands and never
+# rebuild it, so their stamps take the layout files in place of a
+# prerequisite.
+PATHS = $(OWN)/paths
+PATH_RUNS = func_ss func_ff shift_ss shift_ff
+path_mode = $(firstword $(subst _, ,$1))
+path_corner = $(lastword $(subst _, ,$1))
+
+$(PATHS)/%.sha: FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call path_corner,$*).spef scripts/path_groups.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+
+$(PATHS)/%.rpt: $(PATHS)/%.sha
+	@rm -f $@ $(PATHS)/$*.rows
+	IN_DB=$(PNR)/6_final.odb SPEF_STEM=$(PNR)/6_final CORNER=$(call path_corner,$*) MODE=$(call path_mode,$*) \
+	SDC=$(if $(filter shift,$(call path_mode,$*)),$(SDC_SHIFT),$(SDC_FUNC)) REPORT=$@ ROWS=$(PATHS)/$*.rows \
+		$(call place_and_route,scripts/path_groups.tcl,$(PATHS)/$*.log) > /dev/null \
+		|| { grep "^PATHS" $(PATHS)/$*.log || tail -20 $(PATHS)/$*.log; rm -f $@; exit 1; }
+
+$(PATHS)/summary.txt: $(addprefix $(PATHS)/,$(addsuffix .rpt,$(PATH_RUNS)))
+	@{ printf '%-6s %-6s %-6s %-10s %10s %8s %9s  %s\n' mode corner check group "slack(ps)" "<+30ps" endpoints "worst endpoint"; \
+	  for run in $(PATH_RUNS); do cat $(PATHS)/$$run.rows || exit 1; done; } > $@
+	@cat $@
+
+paths: $(PATHS)/summary.txt
+
+.SECONDARY: $(foreach run,$(PATH_RUNS),$(PATHS)/$(run).sha)
+
+LEAKAGE = $(OWN)/leakage
+
+$(LEAKAGE)/%.log: FORCE
+	@mkdir -p $(LEAKAGE)
+	IN_DB=$(PNR)/6_final.odb CORNER=$* $(call place_and_route,scripts/leakage.tcl,$@) > /dev/null \
+		|| { grep "^LEAKAGE" $@ || tail -20 $@; exit 1; }
+	@grep "^LEAKAGE" $@
+
+leakage: $(LEAKAGE)/ss.log $(LEAKAGE)/tt.log
+
+FEED = $(BUILD)/feed
+FEED_PITCHES = 20 40 60 80 120
+
+$(FEED)/%.sha: FORCE
+	$(call stamp,$@,signoff/$(TOP).toml scripts/power_sources.py $(PNR)/6_final.def,)
+
+$(FEED)/$(TOP)_feed%.toml: $(FEED)/%.sha
+	{ echo 'name = "$(TOP)_feed$*"'; cat signoff/$(TOP).toml; } > $@
+	$(PYTHON) scripts/power_sources.py --pitch $* $(PNR)/6_final.def $@
+	signoff validate $@
+
+# A drop over the limit fails the ir check but still gives the figure that
+# the study is after, so only that failure lets the target stand.
+$(FEED)/%/report.json: $(FEED)/$(TOP)_feed%.toml
+	signoff run $< --only power,ir -j 4 --out $(FEED)/$* > $(FEED)/$*.log 2>&1 \
+		|| { grep -q "^PASS  power" $(FEED)/$*.log && grep -q "^FAIL  ir" $(FEED)/$*.log; } \
+		|| { tail -20 $(FEED)/$*.log; exit 1; }
+	@test -s $@
+
+feed-pitch: $(foreach pitch,$(FEED_PITCHES),$(FEED)/$(pitch)/report.json)
+	@for pitch in $(FEED_PITCHES); do \
+	  $(PYTHON) -c 'import json, sys; items = {item["name"]: item["text"] for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]}; \
+	    [print(f"FEED pitch {sys.argv[2]} um {net} {items[f\"drop/{net}\"]}") for net in ("VDD", "VSS")]' \
+	    $(FEED)/$$pitch/report.json $$pitch || { echo "FEED no drop figures at $$pitch um" >&2; exit 1; }; \
+	done
+
+.SECONDARY: $(foreach pitch,$(FEED_PITCHES),$(FEED)/$(pitch).sha $(FEED)/$(TOP)_feed$(pitch).toml)
 
 # HAND-OFF
-HANDOFF_FILES = $(PNR)/6_final.gds $(VIEW_LEF) $(VIEW_LIBS) $(PNR)/6_final.v \
-	$(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(SDC_FUNC) $(SDC_SHIFT)
+# Constraints that stand alone, one file for each mode and corner, because
+# each corner's port budgets count from a register of its own on the tree.
+HANDOFF_SDC_RUNS = $(foreach mode,func shift,$(addprefix $(mode)_,$(CORNERS)))
+HANDOFF_SDC = $(foreach run,$(HANDOFF_SDC_RUNS),$(VIEWS)/$(TOP)_$(run).sdc)
+HANDOFF_SDC_STAMPS = $(foreach run,$(HANDOFF_SDC_RUNS),$(VIEWS)/sdc_$(run).sha)
+run_mode = $(firstword $(subst _, ,$1))
+run_corner = $(lastword $(subst _, ,$1))
+run_sdc = $(if $(filter shift,$(call run_mode,$1)),$(SDC_SHIFT),$(SDC_FUNC))
 
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff-sdc check-sdc check-handoff
+
+$(HANDOFF_SDC_STAMPS): $(VIEWS)/sdc_%.sha: $(PNR)/6_final.odb FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call run_corner,$*).spef flow/handoff_sdc.tcl $(FLOW_COMMON) flow/backend.tcl $(call run_sdc,$*) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION))
+
+$(HANDOFF_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/sdc_%.sha
+	IN_DB=$(PNR)/6_final.odb SDC=$(call run_sdc,$*) MODE=$(call run_mode,$*) SPEF_STEM=$(PNR)/6_final \
+	CORNER=$(call corner_name,$(call run_corner,$*)) OUT=$@ THREADS=$(THREADS) \
+		$(call place_and_route,flow/handoff_sdc.tcl,$(VIEWS)/sdc_$*.log) > /dev/null || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+
+handoff-sdc: $(HANDOFF_SDC)
+
+.SECONDARY: $(HANDOFF_SDC_STAMPS)
+
+# The block must time alike with the project's constraints and the
+# stand-alone ones at every corner in both modes.
+SDC_CHECK_RUNS = $(HANDOFF_SDC_RUNS)
+
+$(OWN)/sdc.sha: $(HANDOFF_SDC) FORCE
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(foreach run,$(SDC_CHECK_RUNS),$(VIEWS)/$(TOP)_$(run).sdc) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER_DIR)/sdc.tcl scripts/sdc_check.tcl scripts/sdc_check.py $(FLOW_COMMON) flow/backend.tcl,$(ROUTER_VERSION))
+
+$(OWN)/sdc.pass: $(OWN)/sdc.sha
+	@rm -f $@
+	@$(MAKE) --no-print-directory check-sdc
+	@grep "^SDC PASS" $(OWN)/sdc_check/sdc.log > $@
+
+check-sdc:
+	@rm -rf $(OWN)/sdc_check && mkdir -p $(OWN)/sdc_check
+	@for run in $(SDC_CHECK_RUNS); do \
+	  case $$run in shift_*) project=$(SDC_SHIFT);; *) project=$(SDC_FUNC);; esac; \
+	  for side in project handoff; do \
+	    sdc=$$project; test $$side = project || sdc=$(VIEWS)/$(TOP)_$$run.sdc; \
+	    IN_DB=$(PNR)/6_final.odb SDC=$$sdc SPEF_STEM=$(PNR)/6_final CORNER=$${run#*_} OUT=$(OWN)/sdc_check/$$run.$$side.txt \
+	      $(call place_and_route,scripts/sdc_check.tcl,$(OWN)/sdc_check/$$run.$$side.log) > /dev/null \
+	      || { tail -20 $(OWN)/sdc_check/$$run.$$side.log; exit 1; }; \
+	  done; \
+	done
+	@$(PYTHON) scripts/sdc_check.py $(OWN)/sdc_check $(SDC_CHECK_RUNS) > $(OWN)/sdc_check/sdc.log 2>&1 \
+	  || { cat $(OWN)/sdc_check/sdc.log; exit 1; }
+	@cat $(OWN)/sdc_check/sdc.log
+
+# Each hand-off file with its source, and each built file with its stamp.
+# The check also holds the abstract's outline and pins to the GDS and the
+# pin order table.
+HANDOFF_COPIES = $(TOP).gds=$(PNR)/6_final.gds $(TOP).lef=$(VIEW_LEF) $(TOP).v=$(PNR)/6_final.v \
+	$(TOP).scan_chains.txt=$(SCAN_CHAINS) \
+	$(foreach corner,$(CORNERS),$(TOP)_$(corner).spef=$(PNR)/6_final.$(corner).spef) \
+	$(foreach file,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(HANDOFF_SDC),$(notdir $(file))=$(file))
+LAYOUT_STAGES = 2_1_floorplan 2_2_pdn 3_place 4_cts 5_route 5_eco 6_final
+HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha \
+	$(foreach stage,$(LAYOUT_STAGES),--fresh $(PNR)/$(stage).odb $(PNR)/$(stage).sha) \
+	--fresh $(SCAN_CHAINS) $(PNR)/3_place.sha \
+	$(foreach file,$(FINAL_FILES),--fresh $(file) $(PNR)/6_final.sha) \
+	--fresh $(PNR)/6_final.gds $(PNR)/6_final.gds.sha --fresh $(VIEW_LEF) $(VIEWS)/ss.sha \
+	$(foreach corner,$(CORNERS),--fresh $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(corner).sha \
+	  --fresh $(VIEWS)/$(TOP)_shift_$(corner).lib $(VIEWS)/shift_$(corner).sha) \
+	$(foreach run,$(HANDOFF_SDC_RUNS),--fresh $(VIEWS)/$(TOP)_$(run).sdc $(VIEWS)/sdc_$(run).sha)
+
+handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
+	$(OWN)/views.pass $(OWN)/sdc.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(PNR)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(PNR)/6_final.v $(HANDOFF)/$(TOP).v
-	for corner in $(CORNERS); do cp $(PNR)/6_final.$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; done
-	cp $(VIEW_LEF) $(VIEW_LIBS) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	@ls $(HANDOFF)
+	@for copy in $(HANDOFF_COPIES); do cp "$${copy#*=}" "$(HANDOFF)/$${copy%%=*}" || exit 1; done
+	@$(PYTHON) scripts/handoff_check.py $(HANDOFF) --write-manifest $(HANDOFF_COPIES)
+	@$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	@$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(HANDOFF_FRESH) \
+	  --version "$(SYNTHESIS_VERSION)" --version "$(ROUTER_VERSION)" --version "$(KLAYOUT_VERSION)" \
+	  --top $(TOP) --lef $(HANDOFF)/$(TOP).lef --gds $(HANDOFF)/$(TOP).gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --settings flow/settings.tcl --pin-order doc/pin_order.rst
 
 # SIGN-OFF
-signoff: gds checks equivalence
+signoff: gds checks equivalence handoff
 	$(SIGNOFF)
 
 clean:

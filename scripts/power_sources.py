@@ -7,7 +7,7 @@ BEGIN = "# POWER FEED POINTS (written by scripts/power_sources.py)"
 END = "# END OF POWER FEED POINTS"
 # The chip's M8 straps are taken as horizontal, one of each rail every 20 um,
 # VDD and VSS 10 um apart. A feed point lies where such a strap crosses one of
-# the block's M7 straps of the same net.
+# the block's M7 straps of the same net. A wider pitch keeps both offsets.
 RAIL_PITCH_UM = 20.0
 RAIL_OFFSET_UM = {"VDD": 10.0, "VSS": 20.0}
 
@@ -33,14 +33,14 @@ def m7_straps(def_text):
     return straps
 
 
-def feed_points(straps, net):
+def feed_points(straps, net, pitch):
     points = []
     for x, bottom, top in sorted(straps[net]):
         y = RAIL_OFFSET_UM[net]
         while y <= top:
             if y >= bottom:
                 points.append((x, y))
-            y += RAIL_PITCH_UM
+            y += pitch
     return points
 
 
@@ -48,14 +48,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("config")
+    parser.add_argument("--pitch", type=float, default=RAIL_PITCH_UM, help="chip M8 pitch of each rail in um")
     args = parser.parse_args()
+    if args.pitch <= 10.0:
+        sys.exit(f"a pitch of {args.pitch} um puts the VDD and VSS straps on one another")
 
     straps = m7_straps(open(args.def_file).read())
     lines = [BEGIN, "[power.sources]"]
     for net in ("VDD", "VSS"):
         if net not in straps:
             sys.exit(f"no M7 straps of {net} in {args.def_file}")
-        points = feed_points(straps, net)
+        points = feed_points(straps, net, args.pitch)
         body = ", ".join(f'["M7", {x:.3f}, {y:.1f}]' for x, y in points)
         lines.append(f"{net} = [{body}]")
         print(f"{net}: {len(straps[net])} M7 straps, {len(points)} feed points")

@@ -4,13 +4,16 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 source [file join [file dirname [info script]] view_timing.tcl]
 
 set in_db [env_value IN_DB]
-set sdc_func [env_value SDC_FUNC]
+set sdc [env_value SDC]
+set mode [env_value MODE]
 set spef_stem [env_value SPEF_STEM]
 set scene [string tolower [env_value CORNER]]
 set out_dir [env_value OUT_DIR]
 if {$scene ni {ss tt ff}} { error "CORNER is $::env(CORNER), not SS, TT or FF" }
+if {$mode ni {func shift}} { error "MODE is $mode, not func or shift" }
 set corner [string toupper $scene]
-foreach path [list $in_db $sdc_func $spef_stem.$scene.spef] {
+set view_name [expr {$mode eq "func" ? $scene : "${mode}_$scene"}]
+foreach path [list $in_db $sdc $spef_stem.$scene.spef] {
   if {![file readable $path]} { error "cannot read $path" }
 }
 file mkdir $out_dir
@@ -22,11 +25,20 @@ read_db $in_db
 # CONSTRAINTS
 # The views are written without the driving cell on the inputs, so the block
 # is timed here without it too, with the loads on the outputs kept.
-set handle [open $sdc_func]
+set handle [open $sdc]
 set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
-set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
-set block_sdc [file join $out_dir $scene.sdc]
+set kept {}
+foreach line [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}] {
+  lappend kept $line
+  # The view's top gives its inputs plain delays at the clock edge, so the
+  # port budgets count from the edge here too. Without a reference register
+  # the delays can also be unset safely further down.
+  if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+    lappend kept {proc at_mean_arrival {clock} { list -clock $clock }}
+  }
+}
+set block_sdc [file join $out_dir $view_name.sdc]
 set handle [open $block_sdc w]
 puts $handle [join $kept \n]
 close $handle
@@ -61,6 +73,7 @@ foreach port [all_outputs] {
 # and later one on a virtual clock for their paths to the outputs.
 set data_inputs {}
 set unclocked_inputs {}
+set launch_clocks [dict create]
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
@@ -74,6 +87,7 @@ foreach port [all_inputs] {
   foreach clock $launch {
     lappend records [list delay $name $clock]
   }
+  if {[llength $launch]} { dict set launch_clocks $name $launch }
   if {[llength $launch] == 0} { lappend unclocked_inputs $name }
 }
 foreach name $unclocked_inputs {
@@ -98,17 +112,25 @@ lappend records {*}[input_checks $clocks $data_inputs]
 # DELAYS
 # Clock-to-output, paths through and clock latency are stored without
 # derates, for the top to apply its own. The resets' false hold would hide
-# their early paths, which the views hold too.
+# their early paths, which the views hold too. Every input then launches on
+# a clock of its own, so that clock-to-output counts registers only. In shift
+# mode the scan enable and the bypassed resets reach outputs through logic,
+# and would otherwise hide the registers' arcs.
 foreach name $unclocked_inputs {
   foreach clock $clocks {
     unset_input_delay -clock $clock [get_ports $name]
   }
   unset_path_exceptions -from [get_ports $name]
 }
+dict for {name launch} $launch_clocks {
+  foreach clock $launch {
+    unset_input_delay -clock $clock [get_ports $name]
+  }
+}
 unset_timing_derate
 set through_period [tcl::mathfunc::max {*}[lmap clock $clocks {get_property [get_clocks $clock] period}]]
 create_clock -name view_through -period $through_period
-foreach name $unclocked_inputs {
+foreach name [concat $unclocked_inputs [dict keys $launch_clocks]] {
   set_input_delay 0 -clock view_through [get_ports $name]
 }
 foreach port [all_outputs] {
@@ -126,8 +148,8 @@ foreach latency [clock_latencies $clocks] {
   lappend records [list latency - $clock $edge - max $max]
 }
 
-set out [file join $out_dir $scene.block.txt]
+set out [file join $out_dir $view_name.block.txt]
 set handle [open $out w]
 puts $handle [join [lmap record $records {join $record " "}] \n]
 close $handle
-puts "VIEWS $scene block timing, [llength $records] records in $out"
+puts "VIEWS $view_name block timing, [llength $records] records in $out"

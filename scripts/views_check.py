@@ -14,6 +14,7 @@ KIND_NAMES = {
     "latency": "clock latency",
 }
 LISTED = 12
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]|scan_en")
 
 
 def read_times(path):
@@ -80,13 +81,13 @@ def compare_corner(folder, corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    parser.add_argument("corners", nargs="+")
+    parser.add_argument("views", nargs="+", help="corner, or mode and corner, as ss or shift_ss")
     arguments = parser.parse_args()
 
     rows = []
     failures = []
     untimed_by_corner = {}
-    for corner in arguments.corners:
+    for corner in arguments.views:
         try:
             corner_rows, corner_failures, untimed = compare_corner(arguments.folder, corner)
         except (OSError, ValueError) as error:
@@ -100,7 +101,7 @@ def main():
     print("Views against the block, as the views store them: setup and hold with the block's "
           "derates and no uncertainty, delays and latency without derates.")
     print()
-    header = ("corner", "timing", "ports", "values", "worst ps", "block ps", "view ps", "at")
+    header = ("view", "timing", "ports", "values", "worst ps", "block ps", "view ps", "at")
     lines = []
     for corner, name, ports, count, worst in rows:
         if worst is None:
@@ -119,7 +120,13 @@ def main():
                   f"{' '.join(untimed)}")
     print()
 
-    for corner in arguments.corners:
+    for corner, untimed in untimed_by_corner.items():
+        if corner.startswith("shift_"):
+            for port in untimed:
+                if SCAN_PORT.fullmatch(port):
+                    failures.append(f"{corner} {port}: scan port not timed in shift mode")
+
+    for corner in arguments.views:
         for name in ("input setup", "clock to output", "clock latency"):
             if not any(row[0] == corner and row[1] == name and row[3] > 0 for row in rows):
                 failures.append(f"{corner} {name}: nothing compared")
@@ -133,7 +140,7 @@ def main():
         print(f"VIEWS FAIL {len(failures)} of {compared} values off by more than "
               f"{TOLERANCE_PS:.0f} ps or missing on one side")
         return 1
-    print(f"VIEWS PASS {compared} values at {', '.join(arguments.corners)} within {TOLERANCE_PS:.0f} ps")
+    print(f"VIEWS PASS {compared} values at {', '.join(arguments.views)} within {TOLERANCE_PS:.0f} ps")
     return 0
 
 

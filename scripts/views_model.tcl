@@ -4,9 +4,12 @@ source [file join [file dirname [info script]] view_timing.tcl]
 
 set view_lib [env_value VIEW_LIB]
 set scene [string tolower [env_value CORNER]]
+set mode [env_value MODE]
 set out_dir [env_value OUT_DIR]
 if {$scene ni {ss tt ff}} { error "CORNER is $::env(CORNER), not SS, TT or FF" }
-set block_records [file join $out_dir $scene.block.txt]
+if {$mode ni {func shift}} { error "MODE is $mode, not func or shift" }
+set view_name [expr {$mode eq "func" ? $scene : "${mode}_$scene"}]
+set block_records [file join $out_dir $view_name.block.txt]
 foreach path [list $view_lib $block_records] {
   if {![file readable $path]} { error "cannot read $path" }
 }
@@ -17,7 +20,7 @@ set cell [lindex [get_lib_cells */$design_top] 0]
 if {$cell eq ""} { error "$view_lib has no cell $design_top" }
 set library [get_name [get_property $cell library]]
 set ports [view_ports $library $design_top]
-set netlist [file join $out_dir $scene.view_top.v]
+set netlist [file join $out_dir $view_name.view_top.v]
 write_view_top $netlist view_top $design_top $ports {{u_block "" {}}} {}
 read_verilog $netlist
 link_design view_top
@@ -37,7 +40,7 @@ set lines [split [string trim [read $handle]] \n]
 close $handle
 set clocks {}
 set clock_ports {}
-set unclocked_inputs {}
+set input_clocks [dict create]
 foreach line $lines {
   set fields [split $line " "]
   switch [lindex $fields 0] {
@@ -55,7 +58,7 @@ foreach line $lines {
     delay - added {
       lassign $fields kind name clock
       set_input_delay 0 -clock $clock -add_delay [top_port $name]
-      if {$kind eq "added" && $name ni $unclocked_inputs} { lappend unclocked_inputs $name }
+      dict lappend input_clocks $name $clock
     }
   }
 }
@@ -73,14 +76,15 @@ foreach port [all_inputs] {
 lappend records {*}[input_checks $clocks $data_inputs]
 
 # DELAYS
-foreach name $unclocked_inputs {
-  foreach clock $clocks {
+# Every input launches on a clock of its own, as in the block's session.
+dict for {name launch} $input_clocks {
+  foreach clock $launch {
     unset_input_delay -clock $clock [get_ports $name]
   }
 }
 set through_period [tcl::mathfunc::max {*}[lmap clock $clocks {get_property [get_clocks $clock] period}]]
 create_clock -name view_through -period $through_period
-foreach name $unclocked_inputs {
+foreach name [dict keys $input_clocks] {
   set_input_delay 0 -clock view_through [get_ports $name]
 }
 foreach port [all_outputs] {
@@ -98,8 +102,8 @@ foreach latency [clock_latencies $clocks -include_internal_latency] {
   lappend records [list latency - $clock $edge - max $max]
 }
 
-set out [file join $out_dir $scene.view.txt]
+set out [file join $out_dir $view_name.view.txt]
 set handle [open $out w]
 puts $handle [join [lmap record $records {join $record " "}] \n]
 close $handle
-puts "VIEWS $scene view timing, [llength $records] records in $out"
+puts "VIEWS $view_name view timing, [llength $records] records in $out"
