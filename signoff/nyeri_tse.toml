@@ -32,6 +32,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# LONG ENROLLMENT
+# The 46 saturating enrollment frames that take the normalize shift run for
+# 8.4 M cycles, longer than the bench budget of all runs together, so they
+# stand apart as a bench of their own.
+[[extra_bench]]
+top = "nyeri_tse_tb"
+files = ["tb/nyeri_tse_tb.sv"]
+plusargs = ["+test=long_enroll"]
+
 # CROSSINGS
 # Test mode bypasses the reset synchronizers and shift mode times clk and
 # ctrl_clk together, so the shift entries come first and stand alone.
@@ -96,6 +105,70 @@ scheme = "qualified"
 from = ["u_csr.rdata_q"]
 to = ["u_regport.rdata_q"]
 reason = "held by the compute side while the acknowledge is high, and captured by ctrl_clk only after the synchronized acknowledge"
+
+# FAULTS
+# Each own check against a fault planted in the built files or the RTL. The
+# commands judge the files in place and rebuild nothing.
+[[fault]]
+name = "weight_macro_unflipped"
+build = "python3 tests/faults/flip_weight_macro.py"
+command = "make check-floorplan THREADS=4"
+says = "is S, plan FS"
+needs = ["build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
+
+[[fault]]
+name = "clock_leaf_detour"
+build = "python3 tests/faults/detour_clock_net.py"
+command = "make check-clock THREADS=4"
+says = "CLOCK FAIL skew"
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.ss.spef", "build/pnr/6_final.tt.spef", "build/pnr/6_final.ff.spef"]
+
+[[fault]]
+name = "every_cell_slvt"
+build = "python3 tests/faults/all_slvt.py"
+command = "make check-vt THREADS=4"
+says = "VT FAIL SLVT share 100.0 %"
+needs = ["build/pnr/6_final.def"]
+
+[[fault]]
+name = "acknowledge_out_of_reset"
+patch = "tests/faults/ack_no_reset.patch"
+command = "make check-xcheck THREADS=4"
+says = "XCHECK FAIL after reset"
+
+[[fault]]
+name = "scan_input_from_other_chain"
+build = "python3 tests/faults/cross_scan_chains.py"
+command = "make check-scan THREADS=4"
+says = "output follows scan_in[5]"
+needs = ["build/pnr/6_final.v"]
+
+[[fault]]
+name = "view_arc_late"
+build = "python3 tests/faults/shift_view_arc.py"
+command = "make check-views THREADS=4"
+says = "VIEWS MISMATCH tt output east_valid"
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.ss.spef", "build/pnr/6_final.tt.spef", "build/pnr/6_final.ff.spef"]
+
+[[fault]]
+name = "east_pin_off_track"
+build = "python3 tests/faults/offset_east_pin.py"
+command = "make check-abutment THREADS=4"
+says = "east_data[5] to west_data[5]: y spans differ"
+
+[[fault]]
+name = "west_pins_swapped"
+build = "python3 tests/faults/swap_west_pins.py"
+command = "make check-pins THREADS=4"
+says = "PINS FAIL"
+needs = ["build/pnr/6_final.def"]
+
+[[fault]]
+name = "stale_sdc_budget"
+build = "python3 tests/faults/stale_sdc_budget.py"
+command = "make check-sdc THREADS=4"
+says = "SDC FAIL"
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.ss.spef", "build/pnr/6_final.tt.spef", "build/pnr/6_final.ff.spef"]
 
 # POWER FEED POINTS (written by scripts/power_sources.py)
 [power.sources]

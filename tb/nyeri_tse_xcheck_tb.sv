@@ -101,7 +101,14 @@ module nyeri_tse_xcheck_tb;
 
     // Both domains in reset with every input known and no traffic, so that
     // every functional clock-gate enable is low while the resets act.
+    // Test mode passes the port resets straight through for the first edges,
+    // while the synchronizer stages are still unknown. An unknown synchronous
+    // reset would take the else branch of a reset test, where the direct
+    // reset can clear a register that the synchronous reset misses.
     if (!skip_reset) begin
+      test_mode = 1'b1;
+      repeat (4) @(posedge ctrl_clk);
+      test_mode = 1'b0;
       repeat (8) @(posedge ctrl_clk);
     end
     rst_n = 1'b1;
