@@ -661,8 +661,11 @@ core's M6. The M7 straps (0.544 um wide, each rail every 10.8 um) are the
 block's supply pins. The chip's M8 straps cross them and are the feed points
 for drop analysis. We assume horizontal M8 straps with one strap of each
 rail every 20 um, VDD at 10 um plus multiples of 20 um and VSS 10 um above,
-which gives 216 VDD and 192 VSS feed points. A chip grid with sparser M8
-straps must be analysed again. The static drop is at most 3% per rail at SS.
+which gives 216 VDD and 192 VSS feed points. The block takes 1.5% of the 3% per rail and leaves 1.5% to
+the chip's grid, since the drops of the two levels add. Its drop stays
+within that share with chip M8 straps at 40 um per rail or closer (the
+integration notes, section Power). The static drop is at most 3% per rail
+at SS.
 The macros count 2.5, 1.5 and 1.0 mW (256 x 256, 256 x 128, 256 x 64) on top
 of their own Liberty power, and any power or drop figure that rests on the
 typical-only SRAM views is an estimate.

@@ -1,0 +1,416 @@
+Nyeri-TSE integration
+=====================
+
+``nyeri_tse`` is one hard block of 260.928 x 173.952 um, closed flat at
+943 ps (1.06 GHz). The headset SoC places four copies in a row, one per
+enrolled talker. The spectrum stream enters the west copy, passes every copy
+from west to east, and the east pins of each copy land on the west pins of
+the next. Each copy sends its masked spectrum south and has its own register
+port on the north edge.
+
+These notes give what the chip must provide around the block. Every figure
+is from run R02, the signed-off layout (see the R02 record in ``runs/``),
+or from the build outputs of that layout, named where they are used.
+Function, ports and registers are in the specification
+(*Nyeri-TSE specification*) and the interface document
+(*Nyeri-TSE interface*).
+
+Placing copies in the row
+-------------------------
+
+The abstract is a block of 260.928 x 173.952 um with its origin at the lower
+left corner. The core lies 1.080 um inside the die (1.152 um at the north
+edge), and every row of cells ends in its own end cap, so copies abut with
+no gap and need no halo between them.
+
+The width is 151 times 1.728 um. That pitch is the least common multiple of
+the 0.054-um site and the vertical track pitches (0.036 um on M1 and M3,
+0.048 um on M5, 0.064 um on M7). A copy placed one width east of another
+therefore continues its neighbour's sites and vertical tracks. We place the
+first copy with its lower left corner on the chip's 1.728-um grid, and the
+other three at the same y, 260.928 um apart.
+
+Every copy is placed R0 (N), as the abutment check places them:
+
+- A copy mirrored about the vertical axis (MY or FN) puts its west pins on
+  the east edge, so the stream would enter from the wrong side and the
+  neighbours' pins would no longer meet.
+- R180 (S) does the same and also moves the clock and south stream pins to
+  the north edge.
+- MX (FS) keeps west and east but moves the clock, reset, scan and south
+  stream pins to the north edge and the register port to the south. No
+  check covers it, so it is not allowed.
+
+The abstract obstructs M1 to M7 over the whole outline, and the layout
+reaches no higher (0 um of wire on M8 and M9 in R02). The chip routes over
+the block only on M8 and M9, which stay free for its power grid.
+
+The cells and their rails use M1 and M2, the router's signal layers are M2
+to M7 (clock on M4 to M7), the west and east pins lie on M4, the south and
+north pins on M5, and the supply straps and pins on M7.
+
+The halos and blockages inside the block (1 um around each SRAM, hard
+blockages in gaps under 14 um, partial blockages at the channel mouths) do
+not show in the abstract and ask nothing of the chip. The chip keeps the
+approaches to the north and south pin groups free of its own blockages.
+
+Note that the abutment check compares the pin shapes of two copies and times
+the hop between them. No DRC run has covered two abutted copies yet, so the
+chip's DRC is the first to see the seam.
+
+Pins
+----
+
+West and east pins share one window in the south band, each east pin on the
+track of the west pin of the same name. Positions are pin centres from the
+die's lower left corner. The full list is in the pin order table
+(*Pin order*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+     - pitch (um)
+   * - west
+     - 34: ``west_valid``, ``west_last``, ``west_data[0:31]``, south to north
+     - M4
+     - x 0.042, y 38.580 to 51.252
+     - 0.384 (8 tracks)
+   * - east
+     - 34: ``east_valid``, ``east_last``, ``east_data[0:31]``
+     - M4
+     - x 260.886, y as the west pins
+     - 0.384
+   * - south
+     - 55: ``clk`` and ``rst_n``; ``test_mode``, ``scan_en`` and the scan
+       pins; the south stream
+     - M5
+     - y 0.042; x 1.980 and 2.268; 101.916 to 106.812; 156.876 to 166.668
+     - 0.288 (6 tracks)
+   * - north
+     - 84: ``reg_wdata``, ``reg_addr``, ``reg_we``, ``reg_req``,
+       ``ctrl_rst_n``, ``ctrl_clk``, ``reg_ack``, ``reg_irq``,
+       ``reg_rdata``, west to east
+     - M5
+     - y 173.910, x 124.476 to 136.428
+     - 0.144 (3 tracks)
+   * - supply
+     - ``VDD``, ``VSS``, 24 straps each
+     - M7
+     - see Power
+     -
+
+Clock
+-----
+
+``clk`` enters at the southwest corner (x 1.980 um), where the chip's clock
+spine runs along the south side of the row. The block's trunk starts with a
+buffer at the pin, so the pin sees almost no wire.
+
+The functional views give the block's clock insertion as the clock pin's
+clock-tree arcs. The clock report of the R02 layout gives the arrival at
+every register and SRAM clock pin with the block's 5% derates. Neither
+figure holds the chip's part of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - view, min and max tree arc (ps, rise, 0 ps input slew)
+     - clock report, latest arrival (ps)
+     - clock report, mean and skew (ps)
+   * - SS
+     - 255.0, 311.4
+     - 335.3
+     - 292.2, 39.5
+   * - TT
+     - 200.5, 244.8
+     - 262.7
+     - 230.0, 31.4
+   * - FF
+     - 172.4, 214.3
+     - 229.2
+     - 197.8, 29.6
+
+The views are the functional Liberty files of the hand-off, and the clock
+report is the project's own clock check. The R02 record gives the SS figures (335.3 ps
+insertion, 39.5 ps skew against 350 ps and 80 ps).
+
+Every copy has the same tree, so the copies' registers are balanced when the
+chip's tree reaches the four ``clk`` pins at the same time. Any skew between
+neighbouring ``clk`` pins goes straight into the hop between them. In R02 the
+abutment check, with both copies on one clock net, gave these hop slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +469.3
+     - +239.4
+   * - FF
+     - +697.4
+     - +98.9
+
+The chip must keep the skew between neighbouring ``clk`` pins, with its own
+margins, inside the FF hold slack of 98.9 ps.
+
+The views store delays and clock latency without derates (their setup and
+hold checks carry the block's derates). At the top the chip propagates its
+clock, so that the tree arcs count, and applies its own derates. An ideal
+clock at the top leaves out the block's insertion.
+
+``ctrl_clk`` (5 ns) enters on the north edge at x 131.532 um and is
+asynchronous to ``clk``. The chip needs no relation between the two.
+
+Resets
+------
+
+``rst_n`` (south edge) resets the compute domain and ``ctrl_rst_n`` (north
+edge) the register port. Both are low-active, asserted asynchronously and
+released through a two-stage synchronizer in the block. Each may be asserted
+alone:
+
+- ``rst_n`` alone stops the engine and drops ``south_valid`` at once, even
+  with ``clk`` stopped. The weights stay loaded, and the pass-through keeps
+  forwarding while ``clk`` runs, so the copies east of it keep their stream.
+- ``ctrl_rst_n`` alone drops ``reg_ack`` and ``reg_irq`` at once, so
+  ``reg_rdata`` reads 0, and the engine keeps running.
+
+The specification gives the full behaviour (section Clocks and resets).
+
+The block bounds each reset input to its synchronizer's clear pins (943 ps,
+without clock latency). The first stage's clear arc then reaches outputs
+without a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outputs reached through the clear arc
+   * - ``rst_n``
+     - ``south_valid``
+   * - ``ctrl_rst_n``
+     - ``reg_ack``, ``reg_irq``, ``reg_rdata[31:0]``
+
+These 35 arcs stand in the views as combinational arcs. The chip times them
+as asynchronous paths and gives them no clock relation. The slowest in R02
+is ``rst_n`` to ``south_valid`` at 502 ps at SS (views check of R02).
+
+Register port
+-------------
+
+The port is a four-phase request/acknowledge slave on ``ctrl_clk``. The
+master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable, the port raises ``reg_ack`` (``reg_rdata`` valid for a read), the
+master drops ``reg_req``, and the port drops ``reg_ack``. Accesses to the
+compute domain take a few ``ctrl_clk`` cycles more than those to the port's
+own registers. The block allows 2,250 ps outside it for each input and each
+output, counted from the mean clock arrival at its registers. The interface
+document gives the handshake, the register map and the refusals (sections
+Register port and Register map).
+
+Latency
+-------
+
+A bin on the west pins leaves on the east pins exactly 3 ``clk`` cycles
+later (bench run ``workload``, R02). The east pins of one copy feed the west
+register of the next without a register between, so copy ``n`` (1 to 4)
+sees a bin 3 (n - 1) cycles after the first, and the stream leaves the
+fourth copy 12 cycles after it entered the first. The west stream has no
+backpressure.
+
+Each copy computes its masks on its own. In R02 the last masked bin of a
+frame left 183,881 cycles after the frame's last input bin (bench run
+``workload``), against 318,000 cycles.
+
+Scan
+----
+
+The scan flip-flops form eight chains, stitched by location after global
+placement, so that each starts and ends on the south side. The chain order
+is in the placement's chain file,
+one line a flip-flop with its chain, its position from ``scan_in``, its
+clock and its instance. The 20 flip-flops of the reset synchronizers and
+clock crossings stay out of the chains. The chain file is among the hand-off
+files (``nyeri_tse.scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 3
+     - ``clk``
+     - 1,693
+     - inverted
+   * - 1, 2, 4, 5, 6
+     - ``clk``
+     - 1,694
+     - true
+   * - 7
+     - ``ctrl_clk``
+     - 86
+     - true
+
+During test ``test_mode`` is held high, which bypasses the reset
+synchronizers. ``scan_en`` high selects shift and enables every clock gate.
+Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``,
+so it stays low in functional mode. The shift constraints clock both domains
+at 10 ns from one tester timing set and time ``scan_en`` into both. In R02
+shift mode has +1,093.7 ps setup at SS and +10.7 ps hold at FF.
+
+The kit's scan flip-flops have only an inverted output, and each QN drives
+the next flip-flop's scan input, so the data inverts at every flip-flop. The
+QN of the flip-flop at position ``p`` (0 next to ``scan_in``) carries the
+shifted bit inverted ``p + 1`` times, and a chain of odd length delivers its
+stream inverted at ``scan_out``. The pattern tool must apply this inversion,
+with the positions from the chain file, when it maps a pattern onto
+flip-flop states, and the tester must compare chains 0 and 3 against
+inverted data. The scan shift
+check applies exactly this rule to the routed netlist and passed on all
+eight chains in R02.
+
+Power
+-----
+
+The supply pins are the block's vertical M7 straps, 0.544 um wide, from
+y 1.071 to 172.809 um. There are 24 of each rail, one every 10.8 um, with
+VDD centred at x = 8.48 + 10.8 k um and VSS at x = 3.08 + 10.8 k um
+(k = 0 to 23).
+
+The chip's grid must run horizontal M8 straps across these M7 straps, with
+vias at every crossing. The R02 drop analysis assumed one M8 strap of each
+rail every 20 um, VDD at y = 10 um plus multiples of 20 um and VSS 10 um
+above, which gives 216 VDD and 192 VSS feed points. With that grid the
+static drop is 0.63% (4.0 mV) per rail at SS against the 3% limit, for
+53.9 mW in the workload, of which 38.9 mW are the macros.
+
+The block's drop and the chip's drop add, so the 3% per rail is shared
+out between the levels. We take 1.5% per rail for the block, from the M8
+crossings down to the cells, and leave 1.5% to the chip, from its bumps
+down to the M8 straps over the block. The same sign-off analysis at wider
+chip pitches, with the feed points placed as above (``make feed-pitch``,
+on the R02 layout and its 53.9 mW workload at SS), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch per rail (um)
+     - feed points VDD, VSS
+     - VDD drop
+     - VSS drop
+   * - 20
+     - 216, 192
+     - 0.54% (3.4 mV)
+     - 0.63% (4.0 mV)
+   * - 40
+     - 120, 96
+     - 0.87% (5.5 mV)
+     - 1.11% (7.0 mV)
+   * - 60
+     - 72, 72
+     - 1.65% (10.4 mV)
+     - 1.51% (9.5 mV)
+   * - 80
+     - 72, 48
+     - 1.46% (9.2 mV)
+     - 2.16% (13.6 mV)
+   * - 120
+     - 48, 48
+     - 2.15% (13.6 mV)
+     - 2.25% (14.2 mV)
+
+The chip's M8 straps must therefore run at 40 um per rail or closer over
+the block, which keeps its drop at 1.11% at most. The drop depends on
+where the straps fall as well as on their pitch. At 60 um the last VDD
+strap lies 44 um below the north edge, and that rail drops more than at
+80 um, whose last strap lies 4 um below it. Every pitch analysed keeps the
+block alone inside the full 3%. A chip grid with another pitch, or with
+straps placed otherwise, must be analysed again.
+
+All power figures rest on the typical-only SRAM views plus the
+specification's estimates of 2.5, 1.5 and 1.0 mW for each 256 x 256,
+256 x 128 and 256 x 64 macro, added to the macros' own Liberty power. A copy
+holds four, two and two of them, so 15 mW of each copy's figure is
+estimated. A row of four copies draws about 216 mW in the workload.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the files below in ``build/handoff`` and writes
+``MANIFEST.txt`` with the commit and the SHA-256 and source of each file.
+It fails when a file is missing, differs from the manifest or is older than
+its inputs, and it holds the LEF's outline and pins to the GDS and the pin
+order table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - mode
+     - rests on
+   * - ``nyeri_tse.gds``
+     - all
+     - all
+     - routed layout merged with the kit's cell layouts. Sign-off's DRC
+       (on a sample of windows) and LVS passed
+   * - ``nyeri_tse.lef``
+     - all
+     - all
+     - abstract of the routed layout, M1 to M7 obstructed, pins as in the
+       pin order table
+   * - ``nyeri_tse.v``
+     - all
+     - all
+     - routed netlist, without taps, decaps and fillers. Sign-off's
+       gate-level simulation passed on it
+   * - ``nyeri_tse.scan_chains.txt``
+     - all
+     - shift
+     - chain order written at placement, one line a flip-flop
+   * - ``nyeri_tse_{ss,tt,ff}.spef``
+     - one each
+     - all
+     - the kit's one set of extraction rules, so the three files hold the
+       same extraction
+   * - ``nyeri_tse_{ss,tt,ff}.lib``
+     - one each
+     - func
+     - the corner's parasitics and the functional constraints without the
+       driving cell, one session a corner. No derates, SRAM views
+       typical-only. Within 1.0 ps of the block's own timing
+   * - ``nyeri_tse_shift_{ss,tt,ff}.lib``
+     - one each
+     - shift
+     - the same from the shift constraints, both clocks at 10 ns. Within
+       1.1 ps of the block's own timing
+   * - ``nyeri_tse_func_{ss,tt,ff}.sdc``, ``nyeri_tse_shift_{ss,tt,ff}.sdc``
+     - one each
+     - func, shift
+     - the block's constraints resolved on the routed layout at that
+       corner, with the port budgets as numbers
+   * - ``MANIFEST.txt``
+     -
+     -
+     - commit, checksums and sources
+
+The constraint files in ``constraints/`` take their port budgets from the
+sign-off command's SDC procedures, which count from the register nearest
+the mean clock arrival at the given corner. That register differs between
+corners, so each corner has a stand-alone file of its own. The input
+budgets are plain numbers. The output budgets keep their reference register
+by name (``-reference_pin``), since the clock path that it shares with the
+launching register cannot be given as a number, so these files suit timing
+of the block with its routed netlist and not a chip-level run that lacks
+it. With these files the block times exactly as with the project's
+constraints, in both modes at SS, TT and FF (378,285 slacks, largest
+difference 0.001 ps, R03).
