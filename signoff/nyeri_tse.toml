@@ -34,7 +34,7 @@ reason = "scan chains are stitched after global placement"
 
 # LONG ENROLLMENT
 # The 46 saturating enrollment frames that take the normalize shift run for
-# 8.4 M cycles, longer than the bench budget of all runs together, so they
+# 8.2 M cycles, longer than the bench budget of all runs together, so they
 # stand apart as a bench of their own.
 [[extra_bench]]
 top = "nyeri_tse_tb"

@@ -51,6 +51,7 @@ module nyeri_tse_tb;
 
   localparam int BINS = 128;
   localparam int DEADLINE_CYCLES = 318000;
+  localparam int LATENCY_BUDGET = 186000;   // step schedule of 183,881 cycles plus 1%
   localparam int ACK_TIMEOUT = 200;         // ctrl_clk cycles
   localparam int IRQ_SETTLE = 40;           // ctrl_clk cycles
   localparam int USED_ROWS = 251;           // words 0 to 1000
@@ -1017,6 +1018,10 @@ module nyeri_tse_tb;
     reg_expect(ADDR_FRAMES_DONE, frames_done_model, "FRAMES_DONE");
     if (deadline && latency > DEADLINE_CYCLES)
       fail($sformatf("latency %0d cycles over the deadline", latency));
+    // With south_ready high the latency is fixed by the step schedule, so a
+    // position that waits longer than it must shows here and nowhere else.
+    if (deadline && latency > LATENCY_BUDGET)
+      fail($sformatf("latency %0d cycles over the budget of %0d", latency, LATENCY_BUDGET));
     if (latency > frame_latency_worst)
       frame_latency_worst = latency;
     if (first_latencies[first_latencies.size() - 1] > frame_first_worst)
@@ -2012,6 +2017,22 @@ module nyeri_tse_tb;
     reg_expect(ADDR_ERR_SHORT, 1, "one-bin frame");
     send_command(CMD_START | CMD_FINISH | CMD_CLEAR);
     check_counters("three commands");
+
+    // An access refused while the finish runs is cleared with the rest. The
+    // wait puts the access past the sums phase of about 70 cycles, some
+    // 1,000 cycles into the finish of about 4,400.
+    irq_hold();
+    reg_write(ADDR_CMD, CMD_START | CMD_FINISH | CMD_CLEAR);
+    wait_ctrl(200);
+    refused_write(ADDR_FEAT_SHIFT, 32'h9);
+    check_status(ST_BUSY, ST_BUSY, "refused write inside the commands");
+    wait_idle();
+    irq_event(IRQ_ENROLL);
+    irq_release();
+    err_short_model = 0;
+    err_busy_model = 0;
+    check_counters("error in the commands before CLEAR_ERRORS");
+    check_config("refused write inside the commands");
     check_status(ST_NORM_ZERO, ST_COEF | ST_NORM_ZERO, "three commands");
     reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL | IRQ_ERROR);
 
@@ -2027,6 +2048,101 @@ module nyeri_tse_tb;
       run_operation_frame(enroll_count + operation, operation, 1'b1);
     check_counters("end");
     check_irq_status("end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // LONG ENROLLMENT
+  // This run is not one of the design's bench runs, so make bench leaves it
+  // out, and sign-off runs it as an extra bench of its own: its 8.2 M cycles
+  // take longer than the budget of all bench runs together. It is the only
+  // run whose root of the sum of squares reaches 2**16, so the only one that
+  // takes the normalize shift.
+  localparam int LONG_FRAMES = 46;          // fewest saturated frames for a root of 2**16
+  localparam int LONG_COEF_SHIFT = 2;
+
+  // Encoder words pass the real and imaginary parts straight through (real
+  // weight 1), projection words are all 1 and the coefficient words vary by
+  // word and lane.
+  function automatic logic [7:0] long_weight(input int word, input int lane);
+    if (word < 744)
+      return (lane % 2 == 0) ? 8'd1 : 8'd0;
+    if (word < 873)
+      return 8'd1;
+    if (word <= 1000)
+      return 8'((word * 37 + lane * 11) % 97 - 48);
+    return 8'd0;
+  endfunction
+
+  // Rows that repeat the staged parts 0 to 6 need only their part 7.
+  task automatic load_long_weights();
+    logic [31:0] staged [7];
+    logic [31:0] parts [8];
+    bit          staged_valid;
+    staged_valid = 1'b0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = 0; row < USED_ROWS; row++) begin
+        for (int part = 0; part < 8; part++)
+          for (int byte_index = 0; byte_index < 4; byte_index++)
+            parts[part][8 * byte_index +: 8] = long_weight(4 * row + part / 2, 8 * bank + 4 * (part % 2) + byte_index);
+        for (int part = 0; part < 7; part++)
+          if (!staged_valid || parts[part] !== staged[part]) begin
+            reg_write(weight_address(bank, row, part), parts[part]);
+            staged[part] = parts[part];
+          end
+        staged_valid = 1'b1;
+        reg_write(weight_address(bank, row, 7), parts[7]);
+      end
+  endtask
+
+  task automatic test_long_enroll();
+    logic [63:0] row;
+    logic [63:0] coef_expected [8];
+    watchdog_ns = 1.0e7;
+    start_bench();
+    load_long_weights();
+    reg_write(ADDR_LAYER_SHIFT + 19, LONG_COEF_SHIFT);
+    layer_model[19] = LONG_COEF_SHIFT;
+    write_ctrl(MODE_ENROLL | IRQ_ENROLL_EN | IRQ_ERROR_EN);
+    arm();
+
+    // Full-scale bins give features of 127, and every layer, pool and
+    // projection value saturates at 127, so each frame adds 127 to every sum.
+    frame_bins.delete();
+    for (int bin = 0; bin < BINS; bin++)
+      frame_bins.push_back(32'h7fff_7fff);
+    send_command(CMD_START);
+    for (int frame = 0; frame < LONG_FRAMES; frame++)
+      run_enrollment_frame(0);
+    for (int index = 0; index < 64; index++) begin
+      read_aux_row(1, 160 + index, row);
+      if (row !== {2{32'(127 * LONG_FRAMES)}})
+        fail($sformatf("sums row %0d: %h, expected %0d in each half", index, row, 127 * LONG_FRAMES));
+    end
+
+    // Rows of the reference model for these frames and weights, as printed
+    // by model/long_enroll_rows.py. Every sum is 5,842, so d0 = 66,094,
+    // k = 1, d = 33,047, rs = 32,491 and every embedding value is 11.
+    send_command(CMD_FINISH);
+    check_status(ST_COEF, ST_BUSY | ST_COEF | ST_NORM_ZERO, "finish with a root of 2**16 or more");
+    for (int index = 0; index < 16; index++) begin
+      read_aux_row(1, 128 + index, row);
+      if (row !== 64'h0b0b_0b0b_0b0b_0b0b)
+        fail($sformatf("embedding row %0d: %h, expected 0b0b0b0b0b0b0b0b", index, row));
+    end
+    coef_expected = '{64'hff8f_0010_ff87_fefe, 64'h00aa_0021_ff98_0124, 64'hffb0_ff27_ffa8_0029,
+                      64'hffc1_0042_ffb8_003a, 64'hffd1_ff48_00d4_004a, 64'hffe2_0063_ffda_005b,
+                      64'hfff2_ff69_00f5_ff60, 64'h0003_0084_fffa_007c};
+    for (int index = 0; index < 8; index++) begin
+      read_aux_row(1, 144 + index, row);
+      if (row !== coef_expected[index])
+        fail($sformatf("coefficient row %0d: %h, expected %h", index, row, coef_expected[index]));
+    end
+    wait_ctrl(IRQ_SETTLE);
+    if (reg_irq !== 1'b1)
+      fail("reg_irq low after ENROLL_FINISH");
+    check_irq_status("end");
+    check_counters("end");
+    check_config("end");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2054,6 +2170,7 @@ module nyeri_tse_tb;
       "weights":       test_weights();
       "clock_stop":    test_clock_stop();
       "zeronorm":      test_zeronorm();
+      "long_enroll":   test_long_enroll();
       default:         fail({"unknown test ", test_name});
     endcase
 
