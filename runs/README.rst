@@ -80,3 +80,13 @@ named in their record.
      - 0
      - 45,389 die (57.0%)
      - ``r02_rtl_freeze.rst``
+   * - R03
+     - 0d6f6a4, release 1.0 (layout as R02)
+     - GDS, whole sign-off and release
+     - +18.9 (SS)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 45,389 die (57.0%)
+     - ``r03_release_1_0.rst``
