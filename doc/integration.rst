@@ -9,8 +9,9 @@ the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
 These notes give what the chip must provide around the block. Every figure
-is from run R02, the signed-off layout (see the R02 record in ``runs/``),
-or from the build outputs of that layout, named where they are used.
+is from the layout of release 1.0, first routed in run R02 and signed off
+again unchanged in run R03 (records in ``runs/``), or from the build
+outputs of that layout, named where they are used.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
