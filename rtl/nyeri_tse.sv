@@ -341,6 +341,7 @@ module nyeri_tse (
   tse_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .frame_ready        (frame_ready),
     .frame_operate      (frame_operate),
     .command_start      (command_start),
@@ -452,6 +453,7 @@ module nyeri_tse (
 
   tse_act_mem u_act_mem (
     .clk      (clk),
+    .scan_en  (scan_en),
     .in_we    (in_act_we),
     .in_addr  (in_act_addr),
     .in_wdata (in_act_wdata),
@@ -467,6 +469,7 @@ module nyeri_tse (
 
   tse_aux_mem u_aux_mem (
     .clk         (clk),
+    .scan_en     (scan_en),
     .in_we       (in_aux_we),
     .in_addr     (in_aux_addr),
     .in_wdata    (in_aux_wdata),

@@ -1,6 +1,7 @@
 // Activation banks A and B.
 module tse_act_mem (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         in_we,          // input stage, bank A
   input  logic [7:0]   in_addr,
@@ -36,12 +37,13 @@ module tse_act_mem (
     assign bank_wdata   = input_write ? in_wdata : wr_wdata;
 
     tse_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce),
-      .we    (input_write || engine_write),
-      .addr  (bank_addr),
-      .wdata (bank_wdata),
-      .rdata (macro_rdata[k])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce),
+      .we      (input_write || engine_write),
+      .addr    (bank_addr),
+      .wdata   (bank_wdata),
+      .rdata   (macro_rdata[k])
     );
   end
 

@@ -1,6 +1,7 @@
 // Auxiliary banks: raw bins, history and state (aux 0), state and enrollment (aux 1).
 module tse_aux_mem (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        in_we,           // input stage, aux 0
   input  logic [7:0]  in_addr,
@@ -82,21 +83,23 @@ module tse_aux_mem (
   end
 
   tse_sram_256x64 u_aux0 (
-    .clk   (clk),
-    .ce    (aux0_ce),
-    .we    (aux0_we),
-    .addr  (aux0_addr),
-    .wdata (aux0_wdata),
-    .rdata (aux0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (aux0_ce),
+    .we      (aux0_we),
+    .addr    (aux0_addr),
+    .wdata   (aux0_wdata),
+    .rdata   (aux0_rdata)
   );
 
   tse_sram_256x64 u_aux1 (
-    .clk   (clk),
-    .ce    (aux1_ce),
-    .we    (aux1_we),
-    .addr  (aux1_addr),
-    .wdata (aux1_wdata),
-    .rdata (aux1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (aux1_ce),
+    .we      (aux1_we),
+    .addr    (aux1_addr),
+    .wdata   (aux1_wdata),
+    .rdata   (aux1_rdata)
   );
 
 endmodule

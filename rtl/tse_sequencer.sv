@@ -2,6 +2,7 @@
 module tse_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // FRAMES AND COMMANDS
   input  logic         frame_ready,
@@ -290,6 +291,19 @@ module tse_sequencer (
   logic [1:0]  prepare_bin;
 
   logic        layer_finished;
+  logic        data_clk;
+
+  // DATA CLOCK
+  // The line buffer, the result and writeback data and the rows of the
+  // prepare, copy and output phases load only while a frame or command is
+  // in hand, or track inputs that nothing reads then, so their clock stops
+  // while the sequencer is idle. It runs again in the cycle that leaves idle.
+  tse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (phase != PHASE_IDLE || frame_ready || command_start || command_finish || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
 
   // LAYER SHAPE
   assign field_index      = layer - 5'd1;
@@ -610,12 +624,15 @@ module tse_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (items_set) begin
       item_source <= set_source;
       item_row    <= set_row;
       item_octet  <= set_octet;
     end
+  end
+
+  always_ff @(posedge clk) begin
     flight1_source <= item_source[pick];
     flight1_octet  <= item_octet[pick];
     flight2_source <= flight1_source;
@@ -625,7 +642,7 @@ module tse_sequencer (
   // LINE BUFFER
   assign octet_view = {256'd0, line_octet};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (flight2_valid) begin
       case (flight2_source)
         SOURCE_ACT: begin
@@ -678,8 +695,11 @@ module tse_sequencer (
     end
   end
 
+  always_ff @(posedge data_clk) begin
+    cond_acc <= shadow[192 * drain_group +: 192];
+  end
+
   always_ff @(posedge clk) begin
-    cond_acc   <= shadow[192 * drain_group +: 192];
     cond_group <= drain_group;
     cond_tag   <= {7'd0, drain_pos, drain_group};
     cond_shift <= layer_shift_value;
@@ -723,53 +743,32 @@ module tse_sequencer (
 
   always_ff @(posedge clk) begin
     // encoder rows
-    if (cond_out_valid && !out_group[0]) begin
-      pack_low <= out_bytes;
-    end
     if (phase == PHASE_PREPARE) begin
       act_wr_bank <= 1'b0;
       act_wr_addr <= {move_row, prepare_bin, 1'b1};
-      act_wr_data <= {96'd0, older_row[16 * prepare_bin +: 16], recent_row[16 * prepare_bin +: 16]};
     end else begin
       act_wr_bank <= layer[0];
       act_wr_addr <= {out_bin, out_group[1]};
-      act_wr_data <= {out_bytes, pack_low};
     end
 
     // pooling and projection
     pool_group <= out_group;
-    pool_data  <= out_bytes;
     proj_pos   <= out_bin[1:0];
     proj_group <= out_group;
-    proj_data  <= out_bytes;
 
     // gate inputs
-    if (cond_out_valid) begin
-      gate_hold[out_group] <= out_bytes;
-    end
     if (cond_out_valid && (is_gru || is_mask)) begin
       gate_bin <= out_bin;
     end
     gate_sig_only <= is_mask;
     if (gate_second) begin
       gate_tag <= {8'd0, gate_bin, 1'b1};
-      gate_z   <= gate_hold[0][63:32];
-      gate_r   <= gate_hold[1][63:32];
-      gate_nx  <= gate_hold[2][63:32];
-      gate_nh  <= gate_hold[3][63:32];
-      gate_h   <= line_octet[{2'b10, gate_bin[1:0]}][63:32];
     end else begin
       gate_tag <= {8'd0, out_bin, 1'b0};
-      gate_z   <= is_mask ? {24'd0, out_bytes[7:0]} : gate_hold[0][31:0];
-      gate_r   <= gate_hold[1][31:0];
-      gate_nx  <= gate_hold[2][31:0];
-      gate_nh  <= out_bytes[31:0];
-      gate_h   <= line_octet[{2'b10, out_bin[1:0]}][31:0];
     end
 
     // coefficients
     if (cond_out_valid && is_coef) begin
-      coef_hold  <= cond_out_data;
       coef_group <= out_group;
       coef_count <= 3'd0;
     end else if (coef_busy) begin
@@ -777,6 +776,45 @@ module tse_sequencer (
     end
     coef_index <= {coef_group, coef_count};
     coef_data  <= coef_hold[16 * coef_count +: 16];
+  end
+
+  always_ff @(posedge data_clk) begin
+    // encoder rows
+    if (cond_out_valid && !out_group[0]) begin
+      pack_low <= out_bytes;
+    end
+    if (phase == PHASE_PREPARE) begin
+      act_wr_data <= {96'd0, older_row[16 * prepare_bin +: 16], recent_row[16 * prepare_bin +: 16]};
+    end else begin
+      act_wr_data <= {out_bytes, pack_low};
+    end
+
+    // pooling and projection
+    pool_data <= out_bytes;
+    proj_data <= out_bytes;
+
+    // gate inputs
+    if (cond_out_valid) begin
+      gate_hold[out_group] <= out_bytes;
+    end
+    if (gate_second) begin
+      gate_z  <= gate_hold[0][63:32];
+      gate_r  <= gate_hold[1][63:32];
+      gate_nx <= gate_hold[2][63:32];
+      gate_nh <= gate_hold[3][63:32];
+      gate_h  <= line_octet[{2'b10, gate_bin[1:0]}][63:32];
+    end else begin
+      gate_z  <= is_mask ? {24'd0, out_bytes[7:0]} : gate_hold[0][31:0];
+      gate_r  <= gate_hold[1][31:0];
+      gate_nx <= gate_hold[2][31:0];
+      gate_nh <= out_bytes[31:0];
+      gate_h  <= line_octet[{2'b10, out_bin[1:0]}][31:0];
+    end
+
+    // coefficients
+    if (cond_out_valid && is_coef) begin
+      coef_hold <= cond_out_data;
+    end
   end
 
   // WRITEBACK
@@ -818,7 +856,7 @@ module tse_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (gate_out_valid && !gate_out_tag[0]) begin
       state_low <= gate_out_data;
     end
@@ -893,13 +931,16 @@ module tse_sequencer (
     end
   end
 
+  always_ff @(posedge data_clk) begin
+    aux0_wdata <= (phase == PHASE_COPY) ? copy_row : wb0_data;
+    aux1_wdata <= wb1_data;
+  end
+
   always_ff @(posedge clk) begin
     act_rd_bank <= in_bank;
     act_rd_addr <= item_row[pick];
     aux0_addr   <= wb0_want ? wb0_addr : item_row[pick];
-    aux0_wdata  <= wb0_data;
     aux1_addr   <= wb1_want ? wb1_addr : item_row[pick];
-    aux1_wdata  <= wb1_data;
 
     case (phase)
       PHASE_PREPARE: begin
@@ -909,7 +950,6 @@ module tse_sequencer (
         act_rd_bank <= 1'b0;
         act_rd_addr <= {move_row, move_step[1:0], 1'b0};
         aux0_addr   <= {2'b01, oldest, move_row};
-        aux0_wdata  <= copy_row;
       end
       PHASE_OUTPUT: begin
         aux0_addr <= {2'b00, send_bin[6:1]};
@@ -923,7 +963,7 @@ module tse_sequencer (
   // Prepare writes the two history frames as channels 8 and 9 of bank A,
   // through the act write port that the encoder results leave idle then.
   // Copy stores the current features over the oldest history slot.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (phase == PHASE_PREPARE && move_step == 3'd2) begin
       recent_row <= hist_valid[!oldest] ? aux0_rdata : 64'd0;
     end
@@ -944,7 +984,7 @@ module tse_sequencer (
   assign prepare_bin   = move_step[1:0];
 
   // OUTPUT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (phase == PHASE_OUTPUT && output_state == OUTPUT_CAPTURE) begin
       raw_row <= aux0_rdata;
       if (send_bin[2:0] == 3'd0) begin

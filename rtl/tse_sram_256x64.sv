@@ -1,6 +1,7 @@
 // Single-port 256 x 64 SRAM macro.
 module tse_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,19 @@ module tse_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro sees a clock edge only in a cycle that selects it, since its
+  // clock pin draws power on every edge.
+  tse_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

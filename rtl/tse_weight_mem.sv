@@ -36,12 +36,13 @@ module tse_weight_mem (
     assign bank_we[k] = csr_ce && csr_we && csr_bank == 2'(k);
 
     tse_sram_256x256 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[k]),
-      .we    (bank_we[k]),
-      .addr  (bank_addr),
-      .wdata (staging),
-      .rdata (macro_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[k]),
+      .we      (bank_we[k]),
+      .addr    (bank_addr),
+      .wdata   (staging),
+      .rdata   (macro_rdata)
     );
 
     // ROW REGISTER
