@@ -38,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -85,6 +85,13 @@ define layout_stage
 		$(call place_and_route,$1,$(basename $@).log) > /dev/null || { tail -20 $(basename $@).log; exit 1; }
 endef
 
+# $(call recover_phase,PHASE,INPUT_DB,OUTPUT_DB)
+define recover_phase
+	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$2 OUT=$3 RECOVER_PHASE=$1 \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+		$(call place_and_route,flow/recover.tcl,$(basename $3).log) > /dev/null || { tail -20 $(basename $3).log; exit 1; }
+endef
+
 $(PNR)/2_1_floorplan.sha: $(SYN)/$(TOP).v FORCE
 	$(call stamp,$@,$(SYN)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
 
@@ -124,15 +131,28 @@ $(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
 $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
 	$(call layout_stage,flow/eco.tcl,$(PNR)/5_route.odb)
 
+# LEAKAGE RECOVERY
+# Three sessions of one corner each: cells are swapped and downsized against
+# setup at SS, the nets of downsized cells are routed again, and hold is
+# judged at FF.
+$(PNR)/5_recover.sha: $(PNR)/5_eco.odb FORCE
+	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+
+$(PNR)/5_recover.odb: $(PNR)/5_recover.sha
+	@mkdir -p $(PNR)
+	$(call recover_phase,swap,$(PNR)/5_eco.odb,$(PNR)/5_recover_swap.odb)
+	$(call recover_phase,route,$(PNR)/5_recover_swap.odb,$(PNR)/5_recover_route.odb)
+	$(call recover_phase,hold,$(PNR)/5_recover_route.odb,$@)
+
 # The final stage also writes the DEF, the netlist and a SPEF for each corner.
 CORNERS = ss tt ff
 FINAL_FILES = $(addprefix $(PNR)/6_final.,def v $(addsuffix .spef,$(CORNERS)))
 
-$(PNR)/6_final.sha: $(PNR)/5_eco.odb FORCE
-	$(call stamp,$@,$(PNR)/5_eco.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+$(PNR)/6_final.sha: $(PNR)/5_recover.odb FORCE
+	$(call stamp,$@,$(PNR)/5_recover.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
 $(PNR)/6_final.odb: $(PNR)/6_final.sha
-	$(call layout_stage,flow/finish.tcl,$(PNR)/5_eco.odb)
+	$(call layout_stage,flow/finish.tcl,$(PNR)/5_recover.odb)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "$$file was not written" >&2; rm -f $@; exit 1; }; done
 
 $(FINAL_FILES): $(PNR)/6_final.odb ;
@@ -151,6 +171,7 @@ place: $(PNR)/3_place.odb
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 eco: $(PNR)/5_eco.odb
+recover: $(PNR)/5_recover.odb
 final: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 
@@ -409,9 +430,10 @@ $(PATHS)/%.sha: FORCE
 	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call path_corner,$*).spef scripts/path_groups.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
 
 $(PATHS)/%.rpt: $(PATHS)/%.sha
-	@rm -f $@ $(PATHS)/$*.rows
+	@rm -f $@ $(PATHS)/$*.rows $(PATHS)/$*.ends
 	IN_DB=$(PNR)/6_final.odb SPEF_STEM=$(PNR)/6_final CORNER=$(call path_corner,$*) MODE=$(call path_mode,$*) \
 	SDC=$(if $(filter shift,$(call path_mode,$*)),$(SDC_SHIFT),$(SDC_FUNC)) REPORT=$@ ROWS=$(PATHS)/$*.rows \
+	ENDS=$(PATHS)/$*.ends \
 		$(call place_and_route,scripts/path_groups.tcl,$(PATHS)/$*.log) > /dev/null \
 		|| { grep "^PATHS" $(PATHS)/$*.log || tail -20 $(PATHS)/$*.log; rm -f $@; exit 1; }
 
@@ -421,6 +443,16 @@ $(PATHS)/summary.txt: $(addprefix $(PATHS)/,$(addsuffix .rpt,$(PATH_RUNS)))
 	@cat $@
 
 paths: $(PATHS)/summary.txt
+
+# Every endpoint of this layout against those of an earlier one, whose path
+# group folder PATHS_BEFORE names (from `make paths` in a checkout of the
+# earlier commit), with the guard bands of the leakage recovery stage.
+setting = $(shell sed -n 's/^set $1 \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+endpoints: $(PATHS)/summary.txt
+	@test -d "$(PATHS_BEFORE)" || { echo "ENDPOINTS FAIL PATHS_BEFORE names no folder" >&2; exit 1; }
+	$(PYTHON) scripts/endpoint_compare.py --before $(PATHS_BEFORE) --after $(PATHS) \
+	  --setup-guard $(call setting,recover_setup_guard) --hold-guard $(call setting,recover_hold_guard)
 
 .SECONDARY: $(foreach run,$(PATH_RUNS),$(PATHS)/$(run).sha)
 

@@ -51,7 +51,26 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Gated SRAMs hang on their own gate's tree.
+# A gate that clocks one SRAM alone is taken off the tap and hung on the
+# register tree beside its SRAM, one level above the SRAM's buffer, so that
+# the SRAM keeps the latency of the registers around it.
+set sram_gates {}
+set register_gates {}
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    lappend sram_gates [list $gate [lindex $loads 0]]
+    [$gate findITerm CLK] disconnect
+  } else {
+    lappend register_gates $gate
+  }
+}
+set gates $register_gates
+
+# Other gated SRAMs hang on their own gate's tree.
 foreach gate $gates {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -59,7 +78,8 @@ foreach gate $gates {
     }
   }
 }
-puts "CTS clk reaches [llength $registers] registers, [llength $gates] gates and [llength $sram_pins] SRAMs"
+puts "CTS clk reaches [llength $registers] registers, [llength $gates] gates, [llength $sram_pins] SRAMs\
+  and [llength $sram_gates] gates of one SRAM each"
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -382,6 +402,48 @@ foreach item $sram_pins {
   $iterm connect $net
   lappend sram_buffers $buffer
   puts [format "CTS SRAM %s below %s, beside leaf %s" [[$iterm getInst] getName] [$parent_net getName] [$leaf getName]]
+}
+
+# The gate of one SRAM stands where the SRAM's buffer would, but is driven
+# from one level higher, since the gate and the buffer behind it take about
+# as long as a tree buffer and the buffer.
+foreach item $sram_gates {
+  lassign $item gate iterm
+  set pin_point [centre_of $iterm]
+  set root_net [dict get $free_nets [nearest_tap $pin_point]]
+  set best ""
+  foreach net [leaf_nets $root_net] {
+    set driver [net_driver $net]
+    if {$driver eq ""} { continue }
+    lassign [centre_of [$driver getInst]] x y
+    set distance [expr {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName]" }
+  set leaf [$best getInst]
+  set parent_net [[$leaf findITerm A] getNet]
+  set parent [net_driver $parent_net]
+  if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]] && $parent_net ne $root_net} {
+    set parent_net [[[$parent getInst] findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $parent_net
+  set gate_master [$gate getMaster]
+  $gate setLocation [expr {int([lindex $pin_point 0] - [$gate_master getWidth] - [dbu 2.0])}] \
+    [expr {int([lindex $pin_point 1] - [$gate_master getHeight] / 2)}]
+  $gate setPlacementStatus PLACED
+  set name clock_sram_[llength $sram_buffers]
+  set buffer [add_clock_buffer [[$leaf getMaster] getName] $name $pin_point]
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lappend sram_buffers $buffer
+  puts [format "CTS SRAM %s behind gate %s on %s, beside leaf %s" [[$iterm getInst] getName] [$gate getName] \
+    [$parent_net getName] [$leaf getName]]
 }
 detailed_placement
 

@@ -32,7 +32,9 @@ puts [format "ECO routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "ECO routed: $slew_misses slew and $cap_misses capacitance misses"
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+# Hold is repaired up to the guard band that the leakage recovery keeps.
+set hold_margin $recover_hold_guard
+if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO nothing to repair"
   write_stage $out
   exit
@@ -69,7 +71,6 @@ set nets_before [net_state]
 # Hold buffers in front of the weight memories came out over the slew limit
 # on the routed wires, so the electrical repair runs first and hold is
 # repaired again behind it.
-set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin $hold_margin

@@ -65,6 +65,15 @@ set place_dont_use_except {HB*}
 set place_wire_rc_clock_layer M5
 set place_port_buffer BUFx4_ASAP7_75t_L
 
+# LEAKAGE RECOVERY
+# Guard bands in ps, derived in the release 1.1 run record.
+set recover_setup_guard 10.0
+set recover_hold_guard 5.0
+set recover_extraction_allowance 1.0       ;# kept above the setup guard band
+set recover_resize_headroom 20.0           ;# setup slack a cell needs before it is downsized
+set recover_resize_allowance 20.0          ;# kept above the guard band until routed again
+set recover_resize_slew 200.0              ;# most slew at a smaller cell's output, of 320 allowed
+
 # PICTURE
 set picture_resolution 0.25                ;# um per pixel
 
@@ -77,3 +86,4 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_row_band 2.16                     ;# serpentine band height
+set recover_slew_ceiling 288.0             ;# most slew on a changed cell's nets, 10% below 320

@@ -50,6 +50,7 @@ if {[catch {
   set mode [env_value MODE]
   set report [env_value REPORT]
   set rows [env_value ROWS]
+  set endpoints [env_value ENDS]
   set spef [env_value SPEF_STEM].$corner.spef
   foreach path [list $in_db $sdc $spef] {
     if {![file readable $path]} { error "cannot read $path" }
@@ -109,6 +110,7 @@ if {[catch {
   puts $file "Worst $check paths of each group, mode $mode, corner $tag"
   close $file
   set table [open $rows w]
+  set listing [open $endpoints w]
 
   foreach {group from to} $groups {
     if {$group ne "all" && ([llength $from] + [llength $to]) == 0} {
@@ -134,6 +136,7 @@ if {[catch {
     set worst ""
     dict for {name end} $ends {
       set slack [get_property $end slack]
+      puts $listing [format "%s %.3f %s" $group $slack [string map {\\ {}} $name]]
       if {$slack < $near_limit} { incr near }
       if {$worst eq "" || $slack < [get_property $worst slack]} { set worst $end }
     }
@@ -159,6 +162,7 @@ if {[catch {
     puts "PATHS $line"
   }
   close $table
+  close $listing
 } message]} {
   fail "report could not run: $message"
 }

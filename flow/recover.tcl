@@ -1,0 +1,497 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set in_db [env_value IN_DB]
+set out [env_value OUT]
+set sdc_func [env_value SDC_FUNC]
+set sdc_shift [env_value SDC_SHIFT]
+set build_dir [env_value BUILD_DIR]
+set phase [env_value RECOVER_PHASE]
+set_thread_count [env_value THREADS]
+file mkdir $build_dir
+set report_stem [file join $build_dir [file rootname [file tail $out]]]
+set swap_file [file rootname $out].swaps
+
+# Each phase judges one corner with both modes loaded, as sign-off does:
+# setup at the slow corner while cells are swapped, hold at the fast one
+# after the touched nets are routed again.
+set corner [dict get {swap ss route ss hold ff} $phase]
+read_kit_lef
+read_corner_liberty [list $corner [string toupper $corner]]
+read_db $in_db
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The constraints take the register nearest the mean clock arrival as the
+# reference of the port budgets, and that pick moves with the parasitics, so
+# the wires are extracted ahead of the constraints, as sign-off does, and
+# again after the port loads.
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+add_mode_scenes shift
+set_estimate_rc
+bar_dont_use
+extract_parasitics -ext_model_file $rules -for_timing
+
+# CLOCK NETWORK
+# Buffers and gates from each clock port down to the registers keep their
+# cells, since the insertion delay at the slow corner is close to its limit.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set nets {}
+  foreach port {clk ctrl_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $cells [$inst getName]]} { continue }
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        dict set cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Worst slack over the signal pins of a cell, in ps, setup or hold.
+proc cell_slack {inst check} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+    set slack [get_property [sta::db_to_sta_pin $iterm] [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Worst slew at the outputs of a cell, in ps.
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Worst slew on the nets that a cell drives, at its outputs and at every
+# load, in ps.
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      set slew [get_property [sta::db_to_sta_pin $load] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# Changed cells whose nets carry a slew above the ceiling.
+proc slew_ceiling_cells {changed} {
+  global recover_slew_ceiling
+  set block [ord::get_db_block]
+  set cells {}
+  foreach name [dict keys $changed] {
+    if {[load_slew [$block findInst $name]] > $recover_slew_ceiling} { lappend cells $name }
+  }
+  return $cells
+}
+
+# Cells on the nets of pins over their slew limit, drivers and loads.
+proc slew_cells {} {
+  set block [ord::get_db_block]
+  set text [with_output_to_variable report {report_check_types -max_slew -violators}]
+  if {[info exists report]} { set text $report }
+  set cells [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no cell $name in the slew report" }
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+proc flavour_of {master} {
+  regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
+  return $flavour
+}
+
+# Cells of one family differ only in drive, as BUFx2 and BUFx4f do. The
+# delay cells HB1 to HB4 are families of their own, since a smaller one
+# would give up the hold delay it was put in for.
+proc family_of {master} {
+  regexp {^(.*?)x[p0-9]} $master -> family
+  return $family
+}
+
+proc with_flavour {master flavour} {
+  return [regsub {_(SL|L|R)$} $master _$flavour]
+}
+
+proc write_swaps {path swaps} {
+  set handle [open $path w]
+  foreach {name from to} $swaps {
+    puts $handle "$name $from $to"
+  }
+  close $handle
+}
+
+proc read_swaps {path} {
+  set swaps {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} { continue }
+    lappend swaps {*}$line
+  }
+  close $handle
+  return $swaps
+}
+
+proc standard_leakage {} {
+  set total 0.0
+  set scene [lindex [sta::scenes] 0]
+  foreach inst [get_cells *] {
+    if {[string match fakeram* [get_property $inst ref_name]]} { continue }
+    set total [expr {$total + [lindex [sta::instance_power $inst $scene] 2]}]
+  }
+  return [expr {$total * 1e6}]
+}
+
+# Endpoints of a check below a slack, as pins.
+proc failing_paths {check floor} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  return [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 1000 -endpoint_path_count 1]
+}
+
+# The database cell of a path point, or NULL at a port.
+proc point_cell {point} {
+  set cell [get_cells -quiet -of_objects [get_property $point pin]]
+  if {$cell eq ""} { return NULL }
+  return [sta::sta_to_db_inst $cell]
+}
+
+# Swapped cells on the failing paths go back to the cells they had.
+proc revert_on_paths {paths swapped_var} {
+  upvar $swapped_var swapped
+  set reverted 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [point_cell $point]
+      if {$inst eq "NULL"} { continue }
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr reverted
+      }
+    }
+  }
+  return $reverted
+}
+
+# The final netlist's parasitics read up to a picosecond below the ones that
+# the extraction hands this session, so the stage keeps that much above the
+# guard band.
+set setup_guard [expr {$recover_setup_guard + $recover_extraction_allowance}]
+set hold_guard $recover_hold_guard
+
+if {$phase eq "swap"} {
+  lassign [worst_slacks] setup hold
+  set leakage_before [standard_leakage]
+  puts [format "RECOVER before: worst setup slack %.1f ps at SS, standard-cell leakage %.1f uW" $setup $leakage_before]
+
+  # CANDIDATES
+  set clock_cells [clock_network]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}} { continue }
+    if {[regexp {^(DECAP|FILLER|TAPCELL|TIE)} $master_name]} { continue }
+    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    lappend candidates [list [$inst getName] [cell_slack $inst setup] [flavour_of $master_name]]
+  }
+  puts "RECOVER [llength $candidates] candidate cells, [dict size $clock_cells] clock cells kept"
+
+  # THRESHOLD VOLTAGE
+  # SLVT cells first, since each leaks about eight times an LVT one, and
+  # within a flavour the cells with the most slack first. A cell takes the
+  # highest flavour whose paths keep the guard band.
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set swapped [dict create]
+  set order {}
+  foreach flavour {SL L} {
+    foreach item [lsort -real -decreasing -index 1 [lsearch -all -inline -index 2 $candidates $flavour]] {
+      lappend order $item
+    }
+  }
+  set tried 0
+  foreach item $order {
+    lassign $item name slack flavour
+    if {$slack < $setup_guard} { continue }
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
+    foreach target $targets {
+      set master [$db findMaster [with_flavour $original $target]]
+      if {$master eq "NULL"} { continue }
+      incr tried
+      set slew_before [load_slew $inst]
+      $inst swapMaster $master
+      if {[cell_slack $inst setup] >= $setup_guard && [sta::max_slew_violation_count] <= $slew_misses
+          && [load_slew $inst] <= max($recover_slew_ceiling, $slew_before)} {
+        dict set swapped $name $original
+        break
+      }
+      $inst swapMaster [$db findMaster $original]
+    }
+  }
+  puts [format "RECOVER threshold voltage: %d of %d tried swaps kept, standard-cell leakage %.1f uW" \
+    [dict size $swapped] $tried [standard_leakage]]
+
+  # DOWNSIZING
+  # Smaller cells of the same function and flavour, smallest first, for the
+  # cells with the most slack left. Their pins move, and the wires that the
+  # timer sees until they are routed again no longer reach them, so a
+  # smaller cell must leave an allowance above the guard band.
+  sta::make_equiv_cells [get_libs *]
+  set dont_use [dict create]
+  foreach cell [get_lib_cells *] {
+    if {[get_property $cell dont_use]} { dict set dont_use [get_name $cell] 1 }
+  }
+  set resized [dict create]
+  set remaining {}
+  foreach item $candidates {
+    lassign $item name
+    set slack [cell_slack [$block findInst $name] setup]
+    if {$slack >= $setup_guard + $recover_resize_headroom} { lappend remaining [list $name $slack] }
+  }
+  foreach item [lsort -real -decreasing -index 1 $remaining] {
+    lassign $item name
+    set inst [$block findInst $name]
+    set current [$inst getMaster]
+    set current_name [$current getName]
+    set flavour [flavour_of $current_name]
+    set area [expr {[$current getWidth] * [$current getHeight]}]
+    set smaller {}
+    set family [family_of $current_name]
+    foreach cell [sta::find_equiv_cells [get_lib_cells */$current_name]] {
+      set cell_name [get_name $cell]
+      if {[dict exists $dont_use $cell_name] || [flavour_of $cell_name] ne $flavour} { continue }
+      if {[family_of $cell_name] ne $family} { continue }
+      set master [$db findMaster $cell_name]
+      if {$master eq "NULL"} { continue }
+      set cell_area [expr {[$master getWidth] * [$master getHeight]}]
+      if {$cell_area < $area} { lappend smaller [list $master $cell_area] }
+    }
+    foreach choice [lsort -integer -index 1 $smaller] {
+      $inst swapMaster [lindex $choice 0]
+      if {[cell_slack $inst setup] >= $setup_guard + $recover_resize_allowance \
+          && [output_slew $inst] <= $recover_resize_slew && [load_slew $inst] <= $recover_slew_ceiling \
+          && [sta::max_slew_violation_count] <= $slew_misses \
+          && [sta::max_capacitance_violation_count] <= $cap_misses} {
+        if {![dict exists $swapped $name]} { dict set swapped $name $current_name }
+        dict set resized $name 1
+        break
+      }
+      $inst swapMaster $current
+    }
+  }
+  puts "RECOVER downsizing: [dict size $resized] cells"
+
+  # CHECK
+  # A swap also changes the load on its driver's other branches, which the
+  # cell's own pins do not show, so whole paths are checked at the end.
+  for {set round 0} {$round < 5} {incr round} {
+    set paths [failing_paths setup $setup_guard]
+    if {[llength $paths] == 0} { break }
+    puts "RECOVER round $round: [llength $paths] endpoints below the guard band, [revert_on_paths $paths swapped] cells put back"
+  }
+  lassign [worst_slacks] setup hold
+  set leakage_after [standard_leakage]
+  puts [format "RECOVER after: worst setup slack %.1f ps at SS, standard-cell leakage %.1f uW (%.1f%% less)" \
+    $setup $leakage_after [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
+  if {$setup < $setup_guard} {
+    error [format "worst setup slack %.1f ps below the guard band of %.1f ps" $setup $setup_guard]
+  }
+
+  set list {}
+  dict for {name from} $swapped {
+    set to [[[$block findInst $name] getMaster] getName]
+    if {$to ne $from} { lappend list $name $from $to }
+  }
+  write_swaps $swap_file $list
+  puts "RECOVER [expr {[llength $list] / 3}] cells changed, listed in $swap_file"
+  write_db $out
+  exit
+}
+
+if {$phase eq "route"} {
+  # Cells whose footprint changed are legalized with every other cell held
+  # in place, and only the nets on their pins are routed again. A change of
+  # flavour keeps the footprint and the pins, so its wires stay. Until the
+  # new wires exist, the old ones no longer reach the moved pins, so every
+  # change is judged again once routed: a changed cell on a path below the
+  # guard band or on a net over the slew limit first goes back to its old
+  # size, which is routed once more, and then to its old flavour.
+  set swaps [read_swaps [file rootname $in_db].swaps]
+  set original [dict create]
+  set resized [dict create]
+  foreach {name from to} $swaps {
+    dict set original $name $from
+    if {[[$db findMaster $from] getWidth] != [[$db findMaster $to] getWidth]} {
+      dict set resized $name [with_flavour $from [flavour_of $to]]
+    }
+  }
+  puts "RECOVER [dict size $resized] cells with a new footprint"
+
+  set moved [dict keys $resized]
+  set routed_once 0
+  for {set round 0} {$round < 5} {incr round} {
+    if {[llength $moved] > 0 || !$routed_once} {
+      remove_fillers
+      global_route -start_incremental
+      set locked {}
+      set free [dict create]
+      foreach name $moved { dict set free $name 1 }
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set touched [dict create]
+      foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+          dict set touched [$net getName] $net
+        }
+      }
+      dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      global_route -end_incremental
+      fill_rows
+      detailed_route -output_drc $report_stem.drc.rpt -verbose 1
+      set violations [detailed_route_num_drvs]
+      set routed_once 1
+      puts "RECOVER round $round: [dict size $touched] nets routed again, $violations violations"
+    }
+    extract_parasitics -ext_model_file $rules -for_timing
+    lassign [worst_slacks] setup hold
+    set slew_misses [sta::max_slew_violation_count]
+    puts [format "RECOVER round %d: worst setup slack %.1f ps, %d slew misses" $round $setup $slew_misses]
+
+    set suspects [dict create]
+    foreach path [failing_paths setup $setup_guard] {
+      foreach point [get_property $path points] {
+        set inst [point_cell $point]
+        if {$inst ne "NULL"} { dict set suspects [$inst getName] 1 }
+      }
+    }
+    foreach name [slew_cells] {
+      dict set suspects $name 1
+    }
+    set ceiling [slew_ceiling_cells $original]
+    puts "RECOVER round $round: [llength $ceiling] changed cells drive a slew above [format %.0f $recover_slew_ceiling] ps"
+    foreach name $ceiling {
+      dict set suspects $name 1
+    }
+    set moved {}
+    set reverted 0
+    foreach name [dict keys $suspects] {
+      if {[dict exists $resized $name]} {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $resized $name]]
+        dict unset resized $name
+        lappend moved $name
+      } elseif {[dict exists $original $name]} {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+        dict unset original $name
+        incr reverted
+      }
+    }
+    puts "RECOVER round $round: [llength $moved] cells back to their old size, $reverted to their old flavour"
+    if {[llength $moved] == 0 && $reverted == 0} { break }
+  }
+
+  puts "RECOVER routed: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+  set failures {}
+  if {$violations > 0} { lappend failures "$violations routing violations (see $report_stem.drc.rpt)" }
+  if {[llength $moved] > 0 || $reverted > 0} { lappend failures "cells still changed after the last round" }
+  if {[catch {check_placement -verbose -report_file_name $report_stem.placement.rpt} message]} {
+    lappend failures "check_placement: $message"
+  }
+  if {$setup < $setup_guard} { lappend failures [format "setup slack %.1f ps below the guard band" $setup] }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    lappend failures "slew or capacitance limits missed"
+  }
+  if {[llength $failures] > 0} {
+    write_db $report_stem.failed.odb
+    foreach failure $failures { puts "RECOVER FAIL $failure" }
+    error "recovery routing checks failed ([llength $failures])"
+  }
+  set kept {}
+  foreach {name from to} $swaps {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $from} { lappend kept $name $from $now }
+  }
+  write_swaps $swap_file $kept
+  write_db $out
+  exit
+}
+
+# HOLD
+# A slower cell only adds hold slack on its own paths, but a smaller one
+# lightens its driver, which then reaches its other loads sooner. Swapped
+# cells on a path below the hold guard band go back to the cells they had;
+# a change of flavour needs no new wires.
+set swaps [read_swaps [file rootname $in_db].swaps]
+set swapped [dict create]
+foreach {name from to} $swaps {
+  if {[[$db findMaster $from] getWidth] == [[$db findMaster $to] getWidth]} {
+    dict set swapped $name $from
+  }
+}
+for {set round 0} {$round < 5} {incr round} {
+  set paths [failing_paths hold $hold_guard]
+  if {[llength $paths] == 0} { break }
+  puts "RECOVER round $round: [llength $paths] endpoints below the hold guard band, [revert_on_paths $paths swapped] cells put back"
+}
+lassign [worst_slacks] setup hold
+puts [format "RECOVER worst hold slack %.1f ps at FF" $hold]
+if {$hold < $hold_guard} {
+  error [format "worst hold slack %.1f ps below the guard band of %.1f ps" $hold $hold_guard]
+}
+set kept {}
+foreach {name from to} $swaps {
+  if {[[[$block findInst $name] getMaster] getName] eq $to} { lappend kept $name $from $to }
+}
+write_swaps $swap_file $kept
+puts "RECOVER [expr {[llength $kept] / 3}] changed cells kept"
+write_stage $out
