@@ -38,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -465,6 +465,58 @@ $(LEAKAGE)/%.log: FORCE
 	@grep "^LEAKAGE" $@
 
 leakage: $(LEAKAGE)/ss.log $(LEAKAGE)/tt.log
+
+# POWER AT THE FRAME RATE
+# Sign-off's power check runs on two windows of the power workload: one
+# frame from its last bin in to its last mask out, and the idle time after
+# it. Each window gets a configuration of its own, made from the block's,
+# and the typical corner comes from the router's timer on the same activity.
+POWER = $(BUILD)/power
+POWER_WINDOWS = frame idle
+
+$(POWER)/design.sha: FORCE
+	$(call stamp,$@,design.json power/nyeri_tse_power_tb.sv,)
+
+$(POWER)/design.json: $(POWER)/design.sha
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["bench"].update(top="nyeri_tse_power_tb", files=["power/nyeri_tse_power_tb.sv"], plusargs=["+test=power"]); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+$(POWER)/$(TOP)_%.toml: $(POWER)/design.json signoff/$(TOP).toml
+	{ echo 'name = "$(TOP)_$*"'; sed 's|^design = .*|design = "$(POWER)/design.json"|' signoff/$(TOP).toml; \
+	  printf '\n[power]\nworkload = "test=power"\nfrom_ns = "$*_from_ns"\nto_ns = "$*_to_ns"\n'; } > $@
+	signoff validate $@
+
+$(POWER)/%.sha: $(POWER)/$(TOP)_%.toml FORCE
+	$(call stamp,$@,$(PNR)/6_final.def $(PNR)/6_final.gds $(SYN)/$(TOP).v $(POWER)/$(TOP)_$*.toml $(RTL_FILES),)
+
+$(POWER)/%/report.json: $(POWER)/%.sha $(POWER)/$(TOP)_%.toml
+	signoff run $(POWER)/$(TOP)_$*.toml --only power -j 4 --out $(POWER)/$* > $(POWER)/$*.log 2>&1 \
+		|| { tail -20 $(POWER)/$*.log; exit 1; }
+	@test -s $@
+
+$(POWER)/%.ss.tsv: $(POWER)/%/report.json
+	cp $(POWER)/$*/power/instances.tsv $@
+
+$(POWER)/%.tt.tsv: $(POWER)/%/report.json
+	POWER_RUN=$(POWER)/$* DB=$(PNR)/6_final.odb CORNER=tt SPEF=$(PNR)/6_final.tt.spef OUT=$@ \
+		$(call place_and_route,scripts/power_corner.tcl,$(POWER)/$*.tt.log) > /dev/null \
+		|| { grep "^POWER" $(POWER)/$*.tt.log || tail -20 $(POWER)/$*.tt.log; exit 1; }
+
+$(POWER)/%.json: $(POWER)/%.tsv
+	$(PYTHON) scripts/power_breakdown.py --power $< --netlist $(POWER)/$(firstword $(subst ., ,$*))/layout/final.v \
+		--activity $(POWER)/$(firstword $(subst ., ,$*))/activity/activity.tcl --limits signoff/$(TOP).limits.toml \
+		--label "$(subst .,$(space),$*)" --json $@ > $(POWER)/$*.txt
+	@cat $(POWER)/$*.txt
+
+$(POWER)/summary.txt: $(foreach window,$(POWER_WINDOWS),$(foreach corner,ss tt,$(POWER)/$(window).$(corner).json))
+	$(PYTHON) scripts/frame_power.py --dir $(POWER) > $@
+	@cat $@
+
+power: $(POWER)/summary.txt
+
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window).sha $(POWER)/$(TOP)_$(window).toml \
+	$(foreach corner,ss tt,$(POWER)/$(window).$(corner).tsv))
 
 FEED = $(BUILD)/feed
 FEED_PITCHES = 20 40 60 80 120
