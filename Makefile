@@ -132,9 +132,9 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
 	$(call layout_stage,flow/eco.tcl,$(PNR)/5_route.odb)
 
 # LEAKAGE RECOVERY
-# Three sessions of one corner each: cells are swapped and downsized against
-# setup at SS, the nets of downsized cells are routed again, and hold is
-# judged at FF.
+# Four sessions of one corner each: cells are swapped and downsized against
+# setup at SS, the nets of downsized cells are routed again, hold is judged
+# at FF, and setup is judged again at SS in a session of its own.
 $(PNR)/5_recover.sha: $(PNR)/5_eco.odb FORCE
 	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
@@ -143,6 +143,7 @@ $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	$(call recover_phase,swap,$(PNR)/5_eco.odb,$(PNR)/5_recover_swap.odb)
 	$(call recover_phase,route,$(PNR)/5_recover_swap.odb,$(PNR)/5_recover_route.odb)
 	$(call recover_phase,hold,$(PNR)/5_recover_route.odb,$@)
+	$(call recover_phase,check,$@,$(PNR)/5_recover_check.odb)
 
 # The final stage also writes the DEF, the netlist and a SPEF for each corner.
 CORNERS = ss tt ff
@@ -515,7 +516,7 @@ $(POWER)/summary.txt: $(foreach window,$(POWER_WINDOWS),$(foreach corner,ss tt,$
 
 power: $(POWER)/summary.txt
 
-.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window).sha $(POWER)/$(TOP)_$(window).toml \
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window).sha $(POWER)/$(TOP)_$(window).toml $(POWER)/$(window)/report.json \
 	$(foreach corner,ss tt,$(POWER)/$(window).$(corner).tsv))
 
 FEED = $(BUILD)/feed

@@ -16,7 +16,7 @@ set swap_file [file rootname $out].swaps
 # Each phase judges one corner with both modes loaded, as sign-off does:
 # setup at the slow corner while cells are swapped, hold at the fast one
 # after the touched nets are routed again.
-set corner [dict get {swap ss route ss hold ff} $phase]
+set corner [dict get {swap ss route ss hold ff check ss} $phase]
 read_kit_lef
 read_corner_liberty [list $corner [string toupper $corner]]
 read_db $in_db
@@ -291,6 +291,9 @@ if {$phase eq "swap"} {
     lassign $item name
     set inst [$block findInst $name]
     set current [$inst getMaster]
+    # A register keeps its size: its clock pin hangs on the clock tree,
+    # whose wires and loads stay as the tree builder left them.
+    if {[$current isSequential]} { continue }
     set current_name [$current getName]
     set flavour [flavour_of $current_name]
     set area [expr {[$current getWidth] * [$current getHeight]}]
@@ -463,6 +466,23 @@ if {$phase eq "route"} {
   }
   write_swaps $swap_file $kept
   write_db $out
+  exit
+}
+
+# CHECK
+# The result at SS once more, in a session of its own whose constraints
+# pick their reference register on the final wires, as the path report and
+# sign-off do. A session that changed wires after its constraints were read
+# can read a reference picked on the old ones.
+if {$phase eq "check"} {
+  lassign [worst_slacks] setup hold
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "RECOVER check: worst setup slack %.1f ps at SS, %d slew and %d capacitance misses" $setup $slews $caps]
+  if {$setup < $recover_setup_guard || $slews > 0 || $caps > 0} {
+    error [format "setup slack %.1f ps against a guard band of %.1f ps, %d slew and %d capacitance misses" \
+      $setup $recover_setup_guard $slews $caps]
+  }
   exit
 }
 
