@@ -375,24 +375,29 @@ proc net_driver {net} {
   return ""
 }
 
-set sram_buffers {}
-foreach item $sram_pins {
-  lassign $item iterm parent
-  set root_net [expr {[dict exists $free_nets $parent] ? [dict get $free_nets $parent] : [[$parent findITerm GCLK] getNet]}]
-  set pin_point [centre_of $iterm]
+# The leaf buffer of a tree nearest a point.
+proc nearest_leaf {root_net point what} {
   set best ""
   foreach net [leaf_nets $root_net] {
     set driver [net_driver $net]
     if {$driver eq ""} { continue }
     lassign [centre_of [$driver getInst]] x y
-    set distance [expr {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])}]
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $driver
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName]" }
-  set leaf [$best getInst]
+  if {$best eq ""} { error "no leaf buffer for $what" }
+  return [$best getInst]
+}
+
+set sram_buffers {}
+foreach item $sram_pins {
+  lassign $item iterm parent
+  set root_net [expr {[dict exists $free_nets $parent] ? [dict get $free_nets $parent] : [[$parent findITerm GCLK] getNet]}]
+  set pin_point [centre_of $iterm]
+  set leaf [nearest_leaf $root_net $pin_point [[$iterm getInst] getName]]
   set parent_net [[$leaf findITerm A] getNet]
   set name clock_sram_[llength $sram_buffers]
   set buffer [add_clock_buffer [[$leaf getMaster] getName] $name $pin_point]
@@ -411,19 +416,7 @@ foreach item $sram_gates {
   lassign $item gate iterm
   set pin_point [centre_of $iterm]
   set root_net [dict get $free_nets [nearest_tap $pin_point]]
-  set best ""
-  foreach net [leaf_nets $root_net] {
-    set driver [net_driver $net]
-    if {$driver eq ""} { continue }
-    lassign [centre_of [$driver getInst]] x y
-    set distance [expr {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName]" }
-  set leaf [$best getInst]
+  set leaf [nearest_leaf $root_net $pin_point [[$iterm getInst] getName]]
   set parent_net [[$leaf findITerm A] getNet]
   set parent [net_driver $parent_net]
   if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]] && $parent_net ne $root_net} {

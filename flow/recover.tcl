@@ -190,23 +190,96 @@ proc point_cell {point} {
   return [sta::sta_to_db_inst $cell]
 }
 
-# Swapped cells on the failing paths go back to the cells they had.
-proc revert_on_paths {paths swapped_var} {
+# Cells on the failing paths go back. Where a path holds downsized cells,
+# only those take their size back (their flavour stays), since a smaller
+# RVT or LVT cell saves far less leakage than its change of flavour did.
+# Other paths put their swapped cells back to the cells they had.
+proc revert_on_paths {paths swapped_var {resized_var ""}} {
   upvar $swapped_var swapped
+  if {$resized_var ne ""} {
+    upvar $resized_var resized
+  } else {
+    set resized [dict create]
+  }
+  set db [ord::get_db]
   set reverted 0
   foreach path $paths {
+    set insts {}
+    set sized {}
     foreach point [get_property $path points] {
       set inst [point_cell $point]
       if {$inst eq "NULL"} { continue }
+      lappend insts $inst
+      if {[dict exists $resized [$inst getName]]} { lappend sized $inst }
+    }
+    if {[llength $sized] > 0} {
+      foreach inst $sized {
+        set name [$inst getName]
+        if {![dict exists $resized $name]} { continue }
+        set master [dict get $resized $name]
+        $inst swapMaster [$db findMaster $master]
+        dict unset resized $name
+        if {[dict exists $swapped $name] && [dict get $swapped $name] eq $master} { dict unset swapped $name }
+        incr reverted
+      }
+      continue
+    }
+    foreach inst $insts {
       set name [$inst getName]
       if {[dict exists $swapped $name]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+        $inst swapMaster [$db findMaster [dict get $swapped $name]]
         dict unset swapped $name
         incr reverted
       }
     }
   }
   return $reverted
+}
+
+# Setup slack at an endpoint, in ps.
+proc endpoint_slack {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+
+# Swapped cells on a path below the guard band step back one flavour at a
+# time, the cheapest step in leakage first (RVT to LVT before LVT to SLVT),
+# until the endpoint is back above the guard band. A cell that reaches the
+# cell it had leaves the swapped list.
+proc relax_paths {paths swapped_var floor} {
+  upvar $swapped_var swapped
+  set db [ord::get_db]
+  set steps_taken 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[endpoint_slack $pin] >= $floor} { continue }
+    set names {}
+    foreach point [get_property $path points] {
+      set inst [point_cell $point]
+      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set names [lsort -unique $names]
+    set met 0
+    foreach cost {1 2} {
+      foreach name $names {
+        if {![dict exists $swapped $name]} { continue }
+        set inst [[ord::get_db_block] findInst $name]
+        set current [[$inst getMaster] getName]
+        set original [dict get $swapped $name]
+        set target [expr {[flavour_of $current] eq "R" ? "L" : "SL"}]
+        if {($target eq "L") != ($cost == 1)} { continue }
+        set master_name [with_flavour $current $target]
+        if {[flavour_of $original] eq "L" || [$db findMaster $master_name] eq "NULL"} { set master_name $original }
+        $inst swapMaster [$db findMaster $master_name]
+        if {$master_name eq $original} { dict unset swapped $name }
+        incr steps_taken
+        if {[endpoint_slack $pin] >= $floor} { set met 1; break }
+      }
+      if {$met} { break }
+    }
+  }
+  return $steps_taken
 }
 
 # The final netlist's parasitics read up to a picosecond below the ones that
@@ -270,6 +343,14 @@ if {$phase eq "swap"} {
   puts [format "RECOVER threshold voltage: %d of %d tried swaps kept, standard-cell leakage %.1f uW" \
     [dict size $swapped] $tried [standard_leakage]]
 
+  # A swap also changes the load on its driver's other branches, which the
+  # cell's own pins do not show, so whole paths are checked.
+  for {set round 0} {$round < 5} {incr round} {
+    set paths [failing_paths setup $setup_guard]
+    if {[llength $paths] == 0} { break }
+    puts "RECOVER flavour round $round: [llength $paths] endpoints below the guard band, [relax_paths $paths swapped $setup_guard] steps back"
+  }
+
   # DOWNSIZING
   # Smaller cells of the same function and flavour, smallest first, for the
   # cells with the most slack left. Their pins move, and the wires that the
@@ -315,7 +396,7 @@ if {$phase eq "swap"} {
           && [sta::max_slew_violation_count] <= $slew_misses \
           && [sta::max_capacitance_violation_count] <= $cap_misses} {
         if {![dict exists $swapped $name]} { dict set swapped $name $current_name }
-        dict set resized $name 1
+        dict set resized $name $current_name
         break
       }
       $inst swapMaster $current
@@ -324,12 +405,11 @@ if {$phase eq "swap"} {
   puts "RECOVER downsizing: [dict size $resized] cells"
 
   # CHECK
-  # A swap also changes the load on its driver's other branches, which the
-  # cell's own pins do not show, so whole paths are checked at the end.
-  for {set round 0} {$round < 5} {incr round} {
+  # Whole paths once more: downsized cells go back first.
+  for {set round 0} {$round < 8} {incr round} {
     set paths [failing_paths setup $setup_guard]
     if {[llength $paths] == 0} { break }
-    puts "RECOVER round $round: [llength $paths] endpoints below the guard band, [revert_on_paths $paths swapped] cells put back"
+    puts "RECOVER size round $round: [llength $paths] endpoints below the guard band, [revert_on_paths $paths swapped resized] cells put back"
   }
   lassign [worst_slacks] setup hold
   set leakage_after [standard_leakage]
@@ -411,11 +491,21 @@ if {$phase eq "route"} {
     set slew_misses [sta::max_slew_violation_count]
     puts [format "RECOVER round %d: worst setup slack %.1f ps, %d slew misses" $round $setup $slew_misses]
 
+    # A path below the guard band with a resized cell on it takes those
+    # sizes back and is routed again. On the other paths the changed
+    # flavours step back until the path meets the guard band.
     set suspects [dict create]
+    set relax {}
     foreach path [failing_paths setup $setup_guard] {
+      set sized {}
       foreach point [get_property $path points] {
         set inst [point_cell $point]
-        if {$inst ne "NULL"} { dict set suspects [$inst getName] 1 }
+        if {$inst ne "NULL" && [dict exists $resized [$inst getName]]} { lappend sized [$inst getName] }
+      }
+      if {[llength $sized] > 0} {
+        foreach name $sized { dict set suspects $name 1 }
+      } else {
+        lappend relax $path
       }
     }
     foreach name [slew_cells] {
@@ -439,7 +529,18 @@ if {$phase eq "route"} {
         incr reverted
       }
     }
-    puts "RECOVER round $round: [llength $moved] cells back to their old size, $reverted to their old flavour"
+    # Flavours step back only on wires that are all routed.
+    if {[llength $moved] == 0 && [llength $relax] > 0} {
+      set kept_footprint [dict create]
+      dict for {name from} $original {
+        if {![dict exists $resized $name]} { dict set kept_footprint $name $from }
+      }
+      incr reverted [relax_paths $relax kept_footprint $setup_guard]
+      dict for {name from} $original {
+        if {![dict exists $resized $name] && ![dict exists $kept_footprint $name]} { dict unset original $name }
+      }
+    }
+    puts "RECOVER round $round: [llength $moved] cells back to their old size, $reverted flavour steps back"
     if {[llength $moved] == 0 && $reverted == 0} { break }
   }
 
