@@ -529,6 +529,47 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 dict for {name count} $trims {
   puts "CTS $count trim buffers below $name"
 }
+
+# SRAM GATES ABOVE THE TRIMS
+# The trims go in right below a root, so they also delay the SRAM gates on
+# the root's net, and a gate with its buffer takes longer than the leaf
+# buffer beside it: the SRAM would come after the registers of its tree. A
+# gate below trims moves up past them, one at a time, while that brings the
+# SRAM's arrival at SS nearer the mean arrival of its tree.
+proc mid_arrival {pin} {
+  lassign [clock_arrival $pin ss] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+foreach item $sram_gates {
+  lassign $item gate iterm
+  set pin [sta::db_to_sta_pin $iterm]
+  set root [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+  while {[string match clock_trim* [$root getName]]} {
+    set root [[net_driver [[$root findITerm A] getNet]] getInst]
+  }
+  if {![dict exists $means $root]} { error "no tree mean for the root of [$gate getName]" }
+  set mean [dict get $means $root]
+  set moves 0
+  while 1 {
+    set above [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+    if {![string match clock_trim* [$above getName]]} { break }
+    set before [expr {abs([mid_arrival $pin] - $mean)}]
+    set below_net [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$above findITerm A] getNet]
+    estimate_parasitics -placement
+    if {abs([mid_arrival $pin] - $mean) >= $before} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $below_net
+      estimate_parasitics -placement
+      break
+    }
+    incr moves
+  }
+  puts [format "CTS SRAM gate %s up past %d trims: %.1f ps at SS against its tree's mean of %.1f ps" \
+    [$gate getName] $moves [mid_arrival $pin] $mean]
+}
 foreach root $free_roots {
   set_dont_touch [get_cells [$root getName]]
 }
