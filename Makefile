@@ -38,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: reports power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -632,6 +632,11 @@ check-handoff:
 # SIGN-OFF
 signoff: gds checks equivalence handoff
 	$(SIGNOFF)
+
+# The reports behind the run records and the integration notes: path groups,
+# leakage by flavour, the drop at wider chip pitches and the power at the
+# frame rate.
+reports: paths leakage feed-pitch power
 
 clean:
 	rm -rf $(SYN) $(PNR) $(EQ) $(BENCH) $(VIEWS) $(OWN) $(HANDOFF)

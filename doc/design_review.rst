@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it. They worked concrete cases through the plan and reported only faults
 they could show. A second review of the plan added the cases SR-1 to SR-3, and the
-first full sign-off added SR-4 to SR-6.
+first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
+recovery) added SR-7 and SR-8.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -149,6 +150,27 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - low
      - Each scan output is the AND of its chain's end and ``scan_en``.
      - sign-off gatesim and power runs on the final netlist (R02)
+   * - SR-7
+     - The SRAM clock gates added for idle power open only in a cycle that
+       selects their macro, so DR-4's rule (every gate enabled in reset)
+       does not hold for them, and the sequencer's gated data registers
+       could hold stale values where the sequencer leaves idle.
+     - low
+     - None for the SRAMs: a macro has no reset and an unselected cycle
+       leaves it as it was. The sequencer's data gate is enabled in reset,
+       in every phase but idle and in the cycle that leaves idle.
+     - ``compute_reset`` (SRAMs start random, frames after reset match the
+       model started from zero); four-state simulation; the locked bench
+       (R04)
+   * - SR-8
+     - The first leakage recovery run downsized an inverter that drives two
+       hold buffers and an SRAM pin. After routing, the router's extraction
+       read 312 ps at the buffers' inputs and sign-off's 329 ps, over the
+       320-ps limit, which sign-off's electrical check failed.
+     - medium
+     - After routing, a changed cell whose nets carry more than 288 ps
+       (10% under the limit) goes back to its old size and then flavour.
+     - sign-off electrical check (R04)
 
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the

@@ -414,7 +414,9 @@ frame-done registers. The sign-off crossing check lists these, and whatever
 the edge disturbs there at assertion is cleared by the delayed reset two
 cycles later. The forced outputs stay low until that delayed reset ends. All
 other registers reset synchronously, by the third clock edge after the reset
-input falls, and every clock gate is enabled while its domain is in reset.
+input falls, and every clock gate of registers is enabled while its domain
+is in reset. The SRAM gates (section Clock gating) open only in a cycle that
+selects their macro, since the macros have no reset.
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
 reset inputs act directly.
 
@@ -432,6 +434,39 @@ Reset of the control domain alone
   ``reg_ack`` and ``reg_irq`` fall, and the port is idle once the reset
   ends. An access in flight is abandoned: a write may or may not have taken
   effect, and software repeats it. The engine keeps running.
+
+Clock gating
+------------
+
+Every gate is an ICG cell behind ``tse_clock_gate`` and opens for ``scan_en``
+as well. Between frames the block idles for about 95% of the time (one frame
+of about 184,000 cycles every 4 ms), so the gates are chosen to stop what
+would toggle with nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens when
+   * - MAC group pipeline and shadow, conditioning array, gate unit, mask
+       applier, embedding unit, weight row registers, weight staging
+     - the unit has work in the next cycle, or its domain is in reset
+   * - sequencer data (line buffer, result, write-back and row registers,
+       about 2,400 flip-flops)
+     - the sequencer is out of its idle phase, or leaves it in this cycle
+       (a frame or a command starts), or the domain is in reset
+   * - one for each SRAM
+     - the cycle selects the macro (its ``ce``)
+
+The sequencer's gated registers either load only in phases other than idle
+or follow inputs that nothing reads while it is idle, and the gate opens in
+the cycle that leaves idle, so they hold the values they would have had
+when the sequencer reads them again. The control and valid registers of the
+sequencer stay on the free clock. An SRAM clocked only when selected acts
+as one clocked every cycle, since an unselected cycle leaves its contents as
+they are and its read data is not used (section Memories). The pass-through,
+the input stage's frame check and the register port stay on free clocks, so
+they work between frames.
 
 Test
 ----
@@ -643,8 +678,13 @@ registers. The tree builder balances the trees below the gates and roots
 with a 30-ps skew bound. Buffers are then added below the early roots, one a
 round for up to 12 rounds, to bring every tree's mean arrival at SS within
 10 ps of the latest. Each SRAM clock pin gets a buffer of its own at the pin,
-driven from the net above the nearest leaf buffer, so the SRAMs hang on the
-register tree, not on a separate macro tree.
+so the SRAMs hang on the register tree, not on a separate macro tree. The
+SRAM's gate stands beside the pin ahead of that buffer and is driven from
+the net above the nearest leaf buffer of its tap's free tree. Gate and
+buffer take longer than the leaf buffer, and the balancing buffers below
+the tree's root delay them as well, so after balancing a gate with such
+buffers above it moves up past them, one at a time, while that brings the
+SRAM's arrival at SS nearer the mean arrival of its tree.
 
 At SS, TT and FF the insertion delay is at most 350 ps and the skew at most
 80 ps over every register and macro clock pin, so that neighbours in the row
@@ -680,5 +720,29 @@ LVT cells into RVT, and the later repairs size within all three flavours.
 No flow script asks for these swaps. The R02 layout holds 78.4% RVT, 15.9%
 LVT and 5.7% SLVT of its 65,047 cells, and SLVT is held to at most 25%.
 
-No step of the flow recovers leakage on paths with slack. That recovery is a
-later job.
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+From release 1.1 a recovery stage runs on the routed database after the
+timing ECO and before the final stage. It judges setup at SS in both modes
+and hold at FF in both modes, with one corner loaded at a time, and keeps
+these guard bands (settings of the flow, derived in the run record of R04):
+
+- setup: 10 ps, and 1 ps more for the difference between the extraction
+  inside the stage and the final one;
+- hold: 5 ps;
+- slew: a changed cell leaves no pin of its nets above 288 ps, 10% under
+  the 320-ps limit, since sign-off's extraction reads slews up to 5% above
+  the router's.
+
+Cells outside the clock network, found by query, move to a higher flavour
+(SLVT to LVT or RVT, LVT to RVT, same footprint), SLVT cells first and
+those with the most slack first. Cells with 20 ps or more above the guard
+band are then downsized within their family (a hold buffer stays a hold
+buffer). Only the resized cells are legalized, and only their nets are
+routed again. The routed result is judged once more, and a change on a
+path below the guard band, on a net over the slew limit or above the
+ceiling goes back, size first and flavour next, for up to five rounds. At
+FF a flavour change on a hold path below its guard band goes back. The
+clock network keeps its cells, since the insertion delay at SS is close to
+its limit.
