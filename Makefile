@@ -132,18 +132,23 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
 	$(call layout_stage,flow/eco.tcl,$(PNR)/5_route.odb)
 
 # LEAKAGE RECOVERY
-# Four sessions of one corner each: cells are swapped and downsized against
-# setup at SS, the nets of downsized cells are routed again, hold is judged
-# at FF, and setup is judged again at SS in a session of its own.
+# Sessions of one corner each: cells are swapped and downsized against
+# setup at SS, the nets of downsized cells are routed again, and hold is
+# judged at FF. The timing ECO then repairs what the swaps disturbed, and
+# sessions of their own judge setup at SS and hold at FF once more.
 $(PNR)/5_recover.sha: $(PNR)/5_eco.odb FORCE
-	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
 $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	@mkdir -p $(PNR)
 	$(call recover_phase,swap,$(PNR)/5_eco.odb,$(PNR)/5_recover_swap.odb)
 	$(call recover_phase,route,$(PNR)/5_recover_swap.odb,$(PNR)/5_recover_route.odb)
-	$(call recover_phase,hold,$(PNR)/5_recover_route.odb,$@)
+	$(call recover_phase,hold,$(PNR)/5_recover_route.odb,$(PNR)/5_recover_hold.odb)
+	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$(PNR)/5_recover_hold.odb OUT=$@ ECO_CORNERS="ff FF" \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+		$(call place_and_route,flow/eco.tcl,$(basename $@).log) > /dev/null || { tail -20 $(basename $@).log; exit 1; }
 	$(call recover_phase,check,$@,$(PNR)/5_recover_check.odb)
+	$(call recover_phase,check_hold,$@,$(PNR)/5_recover_check_hold.odb)
 
 # The final stage also writes the DEF, the netlist and a SPEF for each corner.
 CORNERS = ss tt ff
@@ -504,13 +509,16 @@ $(POWER)/%.tt.tsv: $(POWER)/%/report.json
 		$(call place_and_route,scripts/power_corner.tcl,$(POWER)/$*.tt.log) > /dev/null \
 		|| { grep "^POWER" $(POWER)/$*.tt.log || tail -20 $(POWER)/$*.tt.log; exit 1; }
 
-$(POWER)/%.json: $(POWER)/%.tsv
+$(POWER)/breakdown.sha: FORCE
+	$(call stamp,$@,scripts/power_breakdown.py scripts/frame_power.py signoff/$(TOP).limits.toml,)
+
+$(POWER)/%.json: $(POWER)/%.tsv $(POWER)/breakdown.sha
 	$(PYTHON) scripts/power_breakdown.py --power $< --netlist $(POWER)/$(firstword $(subst ., ,$*))/layout/final.v \
 		--activity $(POWER)/$(firstword $(subst ., ,$*))/activity/activity.tcl --limits signoff/$(TOP).limits.toml \
 		--label "$(subst .,$(space),$*)" --json $@ > $(POWER)/$*.txt
 	@cat $(POWER)/$*.txt
 
-$(POWER)/summary.txt: $(foreach window,$(POWER_WINDOWS),$(foreach corner,ss tt,$(POWER)/$(window).$(corner).json))
+$(POWER)/summary.txt: $(foreach window,$(POWER_WINDOWS),$(foreach corner,ss tt,$(POWER)/$(window).$(corner).json)) $(POWER)/breakdown.sha
 	$(PYTHON) scripts/frame_power.py --dir $(POWER) > $@
 	@cat $@
 

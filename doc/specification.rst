@@ -726,23 +726,34 @@ Leakage recovery
 From release 1.1 a recovery stage runs on the routed database after the
 timing ECO and before the final stage. It judges setup at SS in both modes
 and hold at FF in both modes, with one corner loaded at a time, and keeps
-these guard bands (settings of the flow, derived in the run record of R04):
+these guard bands at sign-off (settings of the flow, derived in the run
+record of R04):
 
-- setup: 10 ps, and 1 ps more for the difference between the extraction
-  inside the stage and the final one;
-- hold: 5 ps;
+- setup: 10 ps. The router's timer, which the stage uses, read up to
+  4.4 ps more than sign-off on the same layout, so the stage's floor is
+  15 ps by its own timer.
+- hold: 5 ps, with a floor of 7 ps by the router's timer, which read up
+  to 1.7 ps more than sign-off. The timing ECO repairs hold up to the same
+  7 ps.
 - slew: a changed cell leaves no pin of its nets above 288 ps, 10% under
   the 320-ps limit, since sign-off's extraction reads slews up to 5% above
   the router's.
 
 Cells outside the clock network, found by query, move to a higher flavour
 (SLVT to LVT or RVT, LVT to RVT, same footprint), SLVT cells first and
-those with the most slack first. Cells with 20 ps or more above the guard
-band are then downsized within their family (a hold buffer stays a hold
-buffer). Only the resized cells are legalized, and only their nets are
-routed again. The routed result is judged once more, and a change on a
-path below the guard band, on a net over the slew limit or above the
-ceiling goes back, size first and flavour next, for up to five rounds. At
-FF a flavour change on a hold path below its guard band goes back. The
-clock network keeps its cells, since the insertion delay at SS is close to
-its limit.
+those with the most slack first. The swapped cells of a path that falls
+below the floor step back one flavour at a time until it meets it. Cells
+other than registers with 20 ps or more above the floor are then downsized
+within their family (a hold buffer stays a hold buffer) where the smaller
+cell saves at least 2 nW of leakage at SS, which leaves RVT cells as they
+are: a smaller load also speeds up its driver's other branches and so
+shortens their hold paths. Only the resized cells are legalized, and only
+their nets are routed again. The routed result is judged once more, and a
+change on a path below the floor, on a net over the slew limit or above
+the ceiling goes back, size first and flavour next, for up to five rounds.
+At FF a flavour change on a hold path below its floor goes back. The timing
+ECO then runs again on the result and repairs what the changes disturbed
+off their own paths, and two sessions of their own judge setup at SS and
+hold at FF once more. The clock network and the registers' sizes stay as
+the tree builder left them, since the insertion delay at SS is close to its
+limit.

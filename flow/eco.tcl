@@ -11,18 +11,28 @@ set_thread_count [env_value THREADS]
 file mkdir $build_dir
 set report_stem [file join $build_dir [file rootname [file tail $out]]]
 
+# The ECO after routing loads SS and FF. As the repair behind the leakage
+# recovery it loads FF alone (ECO_CORNERS), as sign-off judges hold: the
+# port budgets take their clock reference at the mean arrival of the loaded
+# corner, and with SS loaded as well an input hop at FF read 8.9 ps of hold
+# where a session of FF alone read 5.8 ps.
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {ss SS ff FF}}]
+
 read_kit_lef
-read_corner_liberty {ss SS ff FF}
+read_corner_liberty $corners
 read_db $in_db
 set block [ord::get_db_block]
 
+# The wires are extracted ahead of the constraints, whose clock reference
+# is picked on them, and again after the port loads.
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
 add_mode_scenes shift
 set_estimate_rc
 bar_dont_use
-set rules $platform_dir/rcx_patterns.rules
 
 # TIMING ON THE ROUTED WIRES
 extract_parasitics -ext_model_file $rules -for_timing
@@ -32,8 +42,9 @@ puts [format "ECO routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "ECO routed: $slew_misses slew and $cap_misses capacitance misses"
-# Hold is repaired up to the guard band that the leakage recovery keeps.
-set hold_margin $recover_hold_guard
+# Hold is repaired up to the floor that the leakage recovery keeps: its
+# guard band and the allowance for the router's timer against sign-off.
+set hold_margin [expr {$recover_hold_guard + $recover_hold_allowance}]
 if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO nothing to repair"
   write_stage $out

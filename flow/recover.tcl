@@ -16,7 +16,7 @@ set swap_file [file rootname $out].swaps
 # Each phase judges one corner with both modes loaded, as sign-off does:
 # setup at the slow corner while cells are swapped, hold at the fast one
 # after the touched nets are routed again.
-set corner [dict get {swap ss route ss hold ff check ss} $phase]
+set corner [dict get {swap ss route ss hold ff check ss check_hold ff} $phase]
 read_kit_lef
 read_corner_liberty [list $corner [string toupper $corner]]
 read_db $in_db
@@ -177,6 +177,12 @@ proc standard_leakage {} {
   return [expr {$total * 1e6}]
 }
 
+# Leakage of one cell at the loaded corner, in nW.
+proc cell_leakage {inst} {
+  set scene [lindex [sta::scenes] 0]
+  return [expr {[lindex [sta::instance_power [sta::db_to_sta_inst $inst] $scene] 2] * 1e9}]
+}
+
 # Endpoints of a check below a slack, as pins.
 proc failing_paths {check floor} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -282,11 +288,10 @@ proc relax_paths {paths swapped_var floor} {
   return $steps_taken
 }
 
-# The final netlist's parasitics read up to a picosecond below the ones that
-# the extraction hands this session, so the stage keeps that much above the
-# guard band.
-set setup_guard [expr {$recover_setup_guard + $recover_extraction_allowance}]
-set hold_guard $recover_hold_guard
+# The guard bands hold at sign-off, whose timer reads up to the allowances
+# below this one's, so the stage keeps its floors that much higher.
+set setup_guard [expr {$recover_setup_guard + $recover_setup_allowance}]
+set hold_guard [expr {$recover_hold_guard + $recover_hold_allowance}]
 
 if {$phase eq "swap"} {
   lassign [worst_slacks] setup hold
@@ -353,7 +358,9 @@ if {$phase eq "swap"} {
 
   # DOWNSIZING
   # Smaller cells of the same function and flavour, smallest first, for the
-  # cells with the most slack left. Their pins move, and the wires that the
+  # cells with the most slack left, where the smaller cell saves a share of
+  # leakage worth its risk: a smaller load also speeds up its driver's other
+  # branches, which shortens their hold paths. Their pins move, and the wires that the
   # timer sees until they are routed again no longer reach them, so a
   # smaller cell must leave an allowance above the guard band.
   sta::make_equiv_cells [get_libs *]
@@ -389,9 +396,11 @@ if {$phase eq "swap"} {
       set cell_area [expr {[$master getWidth] * [$master getHeight]}]
       if {$cell_area < $area} { lappend smaller [list $master $cell_area] }
     }
+    set leakage [cell_leakage $inst]
     foreach choice [lsort -integer -index 1 $smaller] {
       $inst swapMaster [lindex $choice 0]
-      if {[cell_slack $inst setup] >= $setup_guard + $recover_resize_allowance \
+      if {$leakage - [cell_leakage $inst] >= $recover_resize_saving \
+          && [cell_slack $inst setup] >= $setup_guard + $recover_resize_allowance \
           && [output_slew $inst] <= $recover_resize_slew && [load_slew $inst] <= $recover_slew_ceiling \
           && [sta::max_slew_violation_count] <= $slew_misses \
           && [sta::max_capacitance_violation_count] <= $cap_misses} {
@@ -416,6 +425,7 @@ if {$phase eq "swap"} {
   puts [format "RECOVER after: worst setup slack %.1f ps at SS, standard-cell leakage %.1f uW (%.1f%% less)" \
     $setup $leakage_after [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
   if {$setup < $setup_guard} {
+    report_checks -path_delay max -group_path_count 2 -fields {cap slew fanout} -digits 1
     error [format "worst setup slack %.1f ps below the guard band of %.1f ps" $setup $setup_guard]
   }
 
@@ -575,14 +585,26 @@ if {$phase eq "route"} {
 # pick their reference register on the final wires, as the path report and
 # sign-off do. A session that changed wires after its constraints were read
 # can read a reference picked on the old ones.
+if {$phase eq "check_hold"} {
+  lassign [worst_slacks] setup hold
+  puts [format "RECOVER check: worst hold slack %.1f ps at FF" $hold]
+  set check_floor [expr {$hold_guard - 0.5}]
+  if {$hold < $check_floor} {
+    error [format "hold slack %.1f ps against a floor of %.1f ps" $hold $check_floor]
+  }
+  exit
+}
 if {$phase eq "check"} {
   lassign [worst_slacks] setup hold
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "RECOVER check: worst setup slack %.1f ps at SS, %d slew and %d capacitance misses" $setup $slews $caps]
-  if {$setup < $recover_setup_guard || $slews > 0 || $caps > 0} {
-    error [format "setup slack %.1f ps against a guard band of %.1f ps, %d slew and %d capacitance misses" \
-      $setup $recover_setup_guard $slews $caps]
+  # A fresh session reads up to a few tenths of a picosecond apart from the
+  # route session, which judged against the floor.
+  set check_floor [expr {$setup_guard - 0.5}]
+  if {$setup < $check_floor || $slews > 0 || $caps > 0} {
+    error [format "setup slack %.1f ps against a floor of %.1f ps, %d slew and %d capacitance misses" \
+      $setup $check_floor $slews $caps]
   }
   exit
 }
@@ -606,8 +628,12 @@ for {set round 0} {$round < 5} {incr round} {
 }
 lassign [worst_slacks] setup hold
 puts [format "RECOVER worst hold slack %.1f ps at FF" $hold]
+# A path with no swapped cell on it can still lose hold: a smaller or
+# swapped load speeds up its driver's other branches, and the clock
+# reference of the port budgets moves with the registers' loads. The timing
+# ECO that follows repairs what is left below the floor.
 if {$hold < $hold_guard} {
-  error [format "worst hold slack %.1f ps below the guard band of %.1f ps" $hold $hold_guard]
+  puts [format "RECOVER hold below the floor of %.1f ps, left to the repair" $hold_guard]
 }
 set kept {}
 foreach {name from to} $swaps {

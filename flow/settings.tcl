@@ -67,11 +67,13 @@ set place_port_buffer BUFx4_ASAP7_75t_L
 
 # LEAKAGE RECOVERY
 # Guard bands in ps, derived in the release 1.1 run record.
-set recover_setup_guard 10.0
-set recover_hold_guard 5.0
-set recover_extraction_allowance 1.0       ;# kept above the setup guard band
+set recover_setup_guard 10.0               ;# kept at sign-off
+set recover_hold_guard 5.0                 ;# kept at sign-off
+set recover_setup_allowance 5.0            ;# the router's timer reads up to this much above sign-off
+set recover_hold_allowance 2.0             ;# the same for hold
 set recover_resize_headroom 20.0           ;# setup slack a cell needs before it is downsized
 set recover_resize_allowance 20.0          ;# kept above the guard band until routed again
+set recover_resize_saving 2.0              ;# least leakage saved by a smaller cell, nW at SS
 set recover_resize_slew 200.0              ;# most slew at a smaller cell's output, of 320 allowed
 
 # PICTURE
