@@ -85,7 +85,7 @@ def clock_network(instances, loads):
         net = nets.pop()
         for name, pin in loads.get(net, []):
             cell = instances[name][0]
-            if name in cells or not re.match(r"(BUF|INV|HB)", cell):
+            if name in cells or not re.match(r"(BUF|INV|HB|ICG)", cell):
                 continue
             cells.add(name)
             nets.extend(n for p, n in instances[name][1].items() if p in OUTPUT_PINS)
