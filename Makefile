@@ -38,7 +38,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
 
 include tools/tools.mk
 
-.PHONY: reports power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -472,6 +472,15 @@ $(LEAKAGE)/%.log: FORCE
 
 leakage: $(LEAKAGE)/ss.log $(LEAKAGE)/tt.log
 
+# The SLVT cells that the layout keeps, by clock network, path slack and unit.
+$(LEAKAGE)/slvt_kept.log: FORCE
+	@mkdir -p $(LEAKAGE)
+	IN_DB=$(PNR)/6_final.odb SPEF=$(PNR)/6_final.ss.spef SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+		$(call place_and_route,scripts/slvt_kept.tcl,$@) > /dev/null || { grep "^SLVT" $@ || tail -20 $@; exit 1; }
+	@grep "^SLVT" $@
+
+slvt-kept: $(LEAKAGE)/slvt_kept.log
+
 # POWER AT THE FRAME RATE
 # Sign-off's power check runs on two windows of the power workload: one
 # frame from its last bin in to its last mask out, and the idle time after
@@ -644,7 +653,7 @@ signoff: gds checks equivalence handoff
 # The reports behind the run records and the integration notes: path groups,
 # leakage by flavour, the drop at wider chip pitches and the power at the
 # frame rate.
-reports: paths leakage feed-pitch power
+reports: paths leakage slvt-kept feed-pitch power
 
 clean:
 	rm -rf $(SYN) $(PNR) $(EQ) $(BENCH) $(VIEWS) $(OWN) $(HANDOFF)
