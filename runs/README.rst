@@ -90,3 +90,13 @@ named in their record.
      - 0
      - 45,389 die (57.0%)
      - ``r03_release_1_0.rst``
+   * - R04
+     - ab13211, release 1.1 (clock gating, leakage recovery)
+     - GDS, whole sign-off and release
+     - +15.4 (SS)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 45,389 die (56.4% by cell and macro area)
+     - ``r04_release_1_1.rst``
