@@ -9,9 +9,12 @@ the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
 These notes give what the chip must provide around the block. Every figure
-is from the layout of release 1.0, first routed in run R02 and signed off
-again unchanged in run R03 (records in ``runs/``), or from the build
-outputs of that layout, named where they are used.
+is from the layout of release 1.1, routed and signed off in run R04
+(records in ``runs/``), or from the build outputs of that layout, named
+where they are used. Release 1.1 changed the clock tree below the taps
+(each SRAM has its own gate), the cells' threshold flavours and sizes
+(leakage recovery) and the power between frames; the outline, the pins and
+the port budgets are those of release 1.0.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
@@ -43,7 +46,7 @@ Every copy is placed R0 (N), as the abutment check places them:
   check covers it, so it is not allowed.
 
 The abstract obstructs M1 to M7 over the whole outline, and the layout
-reaches no higher (0 um of wire on M8 and M9 in R02). The chip routes over
+reaches no higher (0 um of wire on M8 and M9 in R04). The chip routes over
 the block only on M8 and M9, which stay free for its power grid.
 
 The cells and their rails use M1 and M2, the router's signal layers are M2
@@ -112,7 +115,7 @@ spine runs along the south side of the row. The block's trunk starts with a
 buffer at the pin, so the pin sees almost no wire.
 
 The functional views give the block's clock insertion as the clock pin's
-clock-tree arcs. The clock report of the R02 layout gives the arrival at
+clock-tree arcs. The clock report of the R04 layout gives the arrival at
 every register and SRAM clock pin with the block's 5% derates. Neither
 figure holds the chip's part of the tree.
 
@@ -124,25 +127,26 @@ figure holds the chip's part of the tree.
      - clock report, latest arrival (ps)
      - clock report, mean and skew (ps)
    * - SS
-     - 255.0, 311.4
-     - 335.3
-     - 292.2, 39.5
+     - 250.1, 323.4
+     - 347.8
+     - 288.7, 57.1
    * - TT
-     - 200.5, 244.8
-     - 262.7
-     - 230.0, 31.4
+     - 195.2, 256.4
+     - 274.9
+     - 226.9, 49.1
    * - FF
-     - 172.4, 214.3
-     - 229.2
-     - 197.8, 29.6
+     - 165.9, 221.8
+     - 237.1
+     - 194.7, 45.8
 
 The views are the functional Liberty files of the hand-off, and the clock
-report is the project's own clock check. The R02 record gives the SS figures (335.3 ps
-insertion, 39.5 ps skew against 350 ps and 80 ps).
+report is the project's own clock check (SS: 347.8 ps insertion, 57.1 ps
+skew against 350 ps and 80 ps). The latest arrival is a MAC group
+register's; the SRAM clock pins arrive within the registers' spread.
 
 Every copy has the same tree, so the copies' registers are balanced when the
 chip's tree reaches the four ``clk`` pins at the same time. Any skew between
-neighbouring ``clk`` pins goes straight into the hop between them. In R02 the
+neighbouring ``clk`` pins goes straight into the hop between them. In R04 the
 abutment check, with both copies on one clock net, gave these hop slacks:
 
 .. list-table::
@@ -152,14 +156,14 @@ abutment check, with both copies on one clock net, gave these hop slacks:
      - setup (ps)
      - hold (ps)
    * - SS
-     - +469.3
-     - +239.4
+     - +432.3
+     - +257.0
    * - FF
-     - +697.4
-     - +98.9
+     - +680.7
+     - +105.7
 
 The chip must keep the skew between neighbouring ``clk`` pins, with its own
-margins, inside the FF hold slack of 98.9 ps.
+margins, inside the FF hold slack of 105.7 ps.
 
 The views store delays and clock latency without derates (their setup and
 hold checks carry the block's derates). At the top the chip propagates its
@@ -200,8 +204,9 @@ without a register:
      - ``reg_ack``, ``reg_irq``, ``reg_rdata[31:0]``
 
 These 35 arcs stand in the views as combinational arcs. The chip times them
-as asynchronous paths and gives them no clock relation. The slowest in R02
-is ``rst_n`` to ``south_valid`` at 502 ps at SS (views check of R02).
+as asynchronous paths and gives them no clock relation. The slowest is
+``rst_n`` to ``south_valid``: in the SS view of R04 it takes 380 ps with
+the sharpest input and 590 ps at the table's heaviest load.
 
 Register port
 -------------
@@ -220,13 +225,13 @@ Latency
 -------
 
 A bin on the west pins leaves on the east pins exactly 3 ``clk`` cycles
-later (bench run ``workload``, R02). The east pins of one copy feed the west
+later (bench run ``workload``, R04). The east pins of one copy feed the west
 register of the next without a register between, so copy ``n`` (1 to 4)
 sees a bin 3 (n - 1) cycles after the first, and the stream leaves the
 fourth copy 12 cycles after it entered the first. The west stream has no
 backpressure.
 
-Each copy computes its masks on its own. In R02 the last masked bin of a
+Each copy computes its masks on its own. In R04 the last masked bin of a
 frame left 183,881 cycles after the frame's last input bin (bench run
 ``workload``), against 318,000 cycles.
 
@@ -265,8 +270,10 @@ During test ``test_mode`` is held high, which bypasses the reset
 synchronizers. ``scan_en`` high selects shift and enables every clock gate.
 Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``,
 so it stays low in functional mode. The shift constraints clock both domains
-at 10 ns from one tester timing set and time ``scan_en`` into both. In R02
-shift mode has +1,093.7 ps setup at SS and +10.7 ps hold at FF.
+at 10 ns from one tester timing set and time ``scan_en`` into both. In R04
+shift mode has +376.2 ps setup at SS and +11.8 ps hold at FF (R03:
++1,093.7 ps; the leakage recovery moved the scan enable's buffers, which
+had microseconds of slack, to RVT).
 
 The kit's scan flip-flops have only an inverted output, and each QN drives
 the next flip-flop's scan input, so the data inverts at every flip-flop. The
@@ -277,7 +284,7 @@ with the positions from the chain file, when it maps a pattern onto
 flip-flop states, and the tester must compare chains 0 and 3 against
 inverted data. The scan shift
 check applies exactly this rule to the routed netlist and passed on all
-eight chains in R02.
+eight chains in R04.
 
 Power
 -----
@@ -288,18 +295,19 @@ VDD centred at x = 8.48 + 10.8 k um and VSS at x = 3.08 + 10.8 k um
 (k = 0 to 23).
 
 The chip's grid must run horizontal M8 straps across these M7 straps, with
-vias at every crossing. The R02 drop analysis assumed one M8 strap of each
-rail every 20 um, VDD at y = 10 um plus multiples of 20 um and VSS 10 um
-above, which gives 216 VDD and 192 VSS feed points. With that grid the
-static drop is 0.63% (4.0 mV) per rail at SS against the 3% limit, for
-53.9 mW in the workload, of which 38.9 mW are the macros.
+vias at every crossing. The drop analysis assumes one M8 strap of each rail
+every 20 um, VDD at y = 10 um plus multiples of 20 um and VSS 10 um above,
+which gives 216 VDD and 192 VSS feed points. With that grid the static
+drop in R04 is at most 0.64% (4.0 mV, on VDD) at SS against the 3% limit
+per rail, for 31.1 mW in the workload, of which 17.4 mW are the macros (15 mW of them the
+specification's estimates).
 
 The block's drop and the chip's drop add, so the 3% per rail is shared
 out between the levels. We take 1.5% per rail for the block, from the M8
 crossings down to the cells, and leave 1.5% to the chip, from its bumps
 down to the M8 straps over the block. The same sign-off analysis at wider
 chip pitches, with the feed points placed as above (``make feed-pitch``,
-on the R02 layout and its 53.9 mW workload at SS), gave:
+on the R04 layout and its 31.1 mW workload at SS), gave:
 
 .. list-table::
    :header-rows: 1
@@ -310,38 +318,77 @@ on the R02 layout and its 53.9 mW workload at SS), gave:
      - VSS drop
    * - 20
      - 216, 192
+     - 0.64% (4.0 mV)
      - 0.54% (3.4 mV)
-     - 0.63% (4.0 mV)
    * - 40
      - 120, 96
-     - 0.87% (5.5 mV)
-     - 1.11% (7.0 mV)
+     - 0.75% (4.7 mV)
+     - 0.80% (5.0 mV)
    * - 60
      - 72, 72
-     - 1.65% (10.4 mV)
-     - 1.51% (9.5 mV)
+     - 1.23% (7.7 mV)
+     - 0.94% (5.9 mV)
    * - 80
      - 72, 48
-     - 1.46% (9.2 mV)
-     - 2.16% (13.6 mV)
+     - 1.08% (6.8 mV)
+     - 1.62% (10.2 mV)
    * - 120
      - 48, 48
-     - 2.15% (13.6 mV)
-     - 2.25% (14.2 mV)
+     - 1.60% (10.1 mV)
+     - 1.75% (11.0 mV)
 
-The chip's M8 straps must therefore run at 40 um per rail or closer over
-the block, which keeps its drop at 1.11% at most. The drop depends on
-where the straps fall as well as on their pitch. At 60 um the last VDD
-strap lies 44 um below the north edge, and that rail drops more than at
-80 um, whose last strap lies 4 um below it. Every pitch analysed keeps the
-block alone inside the full 3%. A chip grid with another pitch, or with
-straps placed otherwise, must be analysed again.
+The chip's M8 straps must therefore run at 60 um per rail or closer over
+the block, which keeps its drop at 1.23% at most. Release 1.0 needed 40 um;
+the workload power fell from 53.9 to 31.1 mW with the SRAM clocks gated.
+The drop depends on where the straps fall as well as on their pitch. At
+60 um the last VDD strap lies 44 um below the north edge, and that rail
+drops more than at 80 um, whose last strap lies 4 um below it. Every pitch
+analysed keeps the block alone inside the full 3%. A chip grid with another pitch, or with straps placed
+otherwise, must be analysed again.
+
+Power at the frame rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The headset runs one frame of about 173 us every 4 ms, and the block idles
+in between with its clocks running. ``make power`` measures both on the
+routed layout (R04 record, section Power at the frame rate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - frame energy (uJ)
+     - idle power (mW)
+     - average at one frame every 4 ms (mW)
+   * - SS, sign-off's power check (macro estimates in every cycle)
+     - 5.95
+     - 18.96
+     - 19.62
+   * - SS, macro estimates only while selected
+     - 3.61
+     - 3.96
+     - 4.69
+   * - TT, macro estimates only while selected (router's timer)
+     - 4.25
+     - 4.04
+     - 4.93
+
+Between frames the SRAMs' clocks and the sequencer's data registers are
+gated. Of the 3.96 mW of idle power at SS, 1.53 mW is leakage (1.03 mW
+of it the SRAM views), 0.86 mW the shared clock trunk, 1.0 mW the
+sequencer's control registers and their clock, and 0.58 mW the input stage
+and the pass-through, which keep working between frames. The standard
+cells leak 310.1 uW at SS and 39.4 uW at TT (``make leakage``), and the
+SRAM views 1,031 uW at both, a figure from typical-only views that is
+likely low at SS.
 
 All power figures rest on the typical-only SRAM views plus the
 specification's estimates of 2.5, 1.5 and 1.0 mW for each 256 x 256,
 256 x 128 and 256 x 64 macro, added to the macros' own Liberty power. A copy
-holds four, two and two of them, so 15 mW of each copy's figure is
-estimated. A row of four copies draws about 216 mW in the workload.
+holds four, two and two of them, so 15 mW of each copy's workload figure is
+estimated. A row of four copies draws about 124 mW in the workload as
+sign-off counts it, and about 19 mW on average at the frame rate with the
+estimates counted only while selected.
 
 Hand-off files
 --------------
@@ -388,12 +435,12 @@ order table.
      - func
      - the corner's parasitics and the functional constraints without the
        driving cell, one session a corner. No derates, SRAM views
-       typical-only. Within 1.0 ps of the block's own timing
+       typical-only. Within 0.6 ps of the block's own timing (R04)
    * - ``nyeri_tse_shift_{ss,tt,ff}.lib``
      - one each
      - shift
      - the same from the shift constraints, both clocks at 10 ns. Within
-       1.1 ps of the block's own timing
+       1.5 ps of the block's own timing (R04)
    * - ``nyeri_tse_func_{ss,tt,ff}.sdc``, ``nyeri_tse_shift_{ss,tt,ff}.sdc``
      - one each
      - func, shift
@@ -413,5 +460,5 @@ by name (``-reference_pin``), since the clock path that it shares with the
 launching register cannot be given as a number, so these files suit timing
 of the block with its routed netlist and not a chip-level run that lacks
 it. With these files the block times exactly as with the project's
-constraints, in both modes at SS, TT and FF (378,285 slacks, largest
-difference 0.001 ps, R03).
+constraints, in both modes at SS, TT and FF (378,447 slacks, largest
+difference 0.001 ps, R04).

@@ -703,8 +703,8 @@ for drop analysis. We assume horizontal M8 straps with one strap of each
 rail every 20 um, VDD at 10 um plus multiples of 20 um and VSS 10 um above,
 which gives 216 VDD and 192 VSS feed points. The block takes 1.5% of the 3% per rail and leaves 1.5% to
 the chip's grid, since the drops of the two levels add. Its drop stays
-within that share with chip M8 straps at 40 um per rail or closer (the
-integration notes, section Power). The static drop is at most 3% per rail
+within that share with chip M8 straps at 60 um per rail or closer in
+release 1.1 (40 um in release 1.0; the integration notes, section Power). The static drop is at most 3% per rail
 at SS.
 The macros count 2.5, 1.5 and 1.0 mW (256 x 256, 256 x 128, 256 x 64) on top
 of their own Liberty power, and any power or drop figure that rests on the
@@ -719,6 +719,8 @@ P03). The router's sizing in timing-driven global placement then turns most
 LVT cells into RVT, and the later repairs size within all three flavours.
 No flow script asks for these swaps. The R02 layout holds 78.4% RVT, 15.9%
 LVT and 5.7% SLVT of its 65,047 cells, and SLVT is held to at most 25%.
+After the leakage recovery stage below, the R04 layout holds 91.0% RVT,
+6.5% LVT and 2.5% SLVT of its 64,241 cells.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~

@@ -821,6 +821,37 @@ inverted, which changes the guard's length as R03's survivor 100 (the
 guard shortened to one cycle) did; it was not examined further in this
 job. The bench runs took 52 s together, over the 40-s guide (R03: 46 s).
 
+Release run
+-----------
+
+``signoff run --release`` on the same layout, after the recording run,
+read the record and applied the release bars, which leave the extra bench
+out:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, electrical,
+         parasitics, corners, slack (45 of 45), lvs, crossings, bench,
+         exceptions, clocks, constrained, sdc, routing, rtl, coverage,
+         macros, gatesim (18 of 18), drc, power, ir, mutants, goals (3 of 3),
+         faults (9 of 9), record (18 of 18)
+   N/A   rebuilt, frozen, antenna, levels
+   SIGNOFF PASS nyeri_tse: 30 passed
+
+   lines_percent 98.98  branches_percent 98.04
+   mutants 27 of 30 (90.0%, survivors 13, 18, 25)  control 19 of 20 (95.0%, survivor 101)
+   bench: the runs took 68 s in all, with the machine shared with other runs
+
+A ``make signoff`` in a fresh clone of 874ef92 (the commit of this
+record's ``runs/signoff.csv``), with an empty build folder and an empty
+home folder, rebuilt the block to GDS, passed every own check and the
+hand-off check, and gave SIGNOFF PASS (29 passed; the lock check had
+nothing to compare in a clone), with the record check comparing its
+figures with ``runs/signoff.csv`` (18 of 18). Its hand-off files equal
+those of the working build byte for byte, except the manifest (which names
+the commit) and the GDS, whose headers carry the time of writing; KLayout's
+``strmcmp`` found the two GDS files' layouts equal.
+
 Own checks on R04: clock report (insertion 347.8 ps, skew 57.1 ps at SS),
 SLVT share 2.5%, four-state check, scan shift through all eight chains,
 views against the extracted timing (5,682 values, worst 0.6 ps functional
