@@ -330,7 +330,7 @@ so by that count the idle power is 18.96 mW.
 Leakage recovery
 ----------------
 
-The stage runs in four sessions of one corner each, with both modes loaded
+The stage runs in sessions of one corner each, with both modes loaded
 (``make recover``):
 
 #. swap, at SS: cells outside the clock network, found by query (not the
@@ -351,9 +351,13 @@ The stage runs in four sessions of one corner each, with both modes loaded
    the others step back by flavour, and changed cells whose nets carry a
    slew above the ceiling go back, for up to five rounds;
 #. hold, at FF: swapped cells on hold paths below the hold floor go back;
-#. check, at SS: a session of its own reads the result with constraints
-   that pick their clock reference on the final wires, and fails below the
-   setup floor (less 0.5 ps) or on any slew or capacitance miss.
+#. repair, at FF alone: the timing ECO (``flow/eco.tcl``) runs on the
+   result and repairs hold below the floor that no changed cell on the
+   path explains (on R04 it found nothing to repair);
+#. check, at SS, and check_hold, at FF: sessions of their own read the
+   result with constraints that pick their clock reference on the final
+   wires, and fail below the floors (less 0.5 ps) or on any slew or
+   capacitance miss.
 
 Guard bands
 ~~~~~~~~~~~
