@@ -544,8 +544,10 @@ proc mid_arrival {pin} {
 foreach item $sram_gates {
   lassign $item gate iterm
   set pin [sta::db_to_sta_pin $iterm]
+  # Up through trims and tree buffers to the tree's root: the spare flops
+  # can make the leaf nearest an SRAM one level deeper.
   set root [[net_driver [[$gate findITerm CLK] getNet]] getInst]
-  while {[string match clock_trim* [$root getName]]} {
+  while {![dict exists $means $root] && [string match BUF* [[$root getMaster] getName]]} {
     set root [[net_driver [[$root findITerm A] getNet]] getInst]
   }
   if {![dict exists $means $root]} { error "no tree mean for the root of [$gate getName]" }

@@ -461,6 +461,150 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# SPARE CELLS
+# Clusters of spare cells for changes in the metal layers alone. Each unit's
+# registers are split along their longer spread into as many groups as the
+# unit has clusters, and a kit goes to the median of each group. Every input
+# is tied low and every output left open. The flops hang on the clock, so
+# that the tree builder balances them with the registers around them, and
+# stay out of scan. The other spares and the tie nets are held by
+# dont_touch, which the tree builder refuses on a flop.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set core [$block getCoreArea]
+set bus_low ""
+set bus_high ""
+foreach bterm [$block getBTerms] {
+  if {![string match west_* [$bterm getName]] && ![string match east_* [$bterm getName]]} { continue }
+  set box [$bterm getBBox]
+  set bus_low [expr {$bus_low eq "" ? [$box yMin] : min($bus_low, [$box yMin])}]
+  set bus_high [expr {$bus_high eq "" ? [$box yMax] : max($bus_high, [$box yMax])}]
+}
+set bus_low [expr {$bus_low - [dbu $spare_bus_margin]}]
+set bus_high [expr {$bus_high + [dbu $spare_bus_margin]}]
+
+set clock_net [[$block findBTerm clk] getNet]
+set spare_count 0
+set spare_report [open $report_stem.spares.rpt w]
+puts $spare_report [format "%-12s %7s %9s %9s %6s" cluster registers x_um y_um cells]
+foreach {unit patterns clusters} $spare_clusters {
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![is_register [[$inst getMaster] getName]]} { continue }
+    set skipped 0
+    foreach prefix $spare_skip {
+      if {[string first $prefix [$inst getName]] == 0} { set skipped 1 }
+    }
+    if {$skipped} { continue }
+    foreach prefix $patterns {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend points [centre_of $inst]
+        break
+      }
+    }
+  }
+  if {[llength $points] < $clusters} {
+    error "spare unit $unit: [llength $points] registers begin with $patterns"
+  }
+
+  set xs {}
+  set ys {}
+  foreach point $points { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set count [llength $points]
+  set x_spread [expr {[lindex $xs end-[expr {$count / 10}]] - [lindex $xs [expr {$count / 10}]]}]
+  set y_spread [expr {[lindex $ys end-[expr {$count / 10}]] - [lindex $ys [expr {$count / 10}]]}]
+  set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+
+  for {set k 0} {$k < $clusters} {incr k} {
+    set group [lrange $sorted [expr {$k * $count / $clusters}] [expr {($k + 1) * $count / $clusters - 1}]]
+    set group_xs {}
+    set group_ys {}
+    foreach point $group { lappend group_xs [lindex $point 0]; lappend group_ys [lindex $point 1] }
+    set centre_x [median $group_xs]
+    set centre_y [median $group_ys]
+
+    # out of the bus band, to its nearer side
+    if {$centre_y > $bus_low && $centre_y < $bus_high} {
+      set centre_y [expr {$centre_y - $bus_low < $bus_high - $centre_y ? $bus_low - [dbu 1.5] : $bus_high + [dbu 1.5]}]
+    }
+
+    # south of any blockage that the kit would reach, the channel mouths
+    # among them, which are soft by now
+    set half_width [dbu [expr {3 * [lindex $spare_pitch 0]}]]
+    set half_height [dbu [expr {3 * 4 * [lindex $spare_pitch 1]}]]
+    set margin [dbu $spare_blockage_margin]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$centre_x + $half_width < [$box xMin] || $centre_x - $half_width > [$box xMax]} { continue }
+      if {$centre_y + $half_height + $margin < [$box yMin] || $centre_y - $half_height - $margin > [$box yMax]} { continue }
+      set centre_y [expr {[$box yMin] - $half_height - $margin}]
+    }
+
+    set name spare_${unit}_$k
+    set cells {}
+    for {set tie 0} {$tie < $spare_ties} {incr tie} {
+      lappend cells [list $spare_tie ${name}_tie$tie]
+    }
+    foreach {master_name number} $spare_kit {
+      regsub {_ASAP7.*} $master_name {} short
+      for {set copy 0} {$copy < $number} {incr copy} {
+        lappend cells [list $master_name ${name}_[string tolower $short]_$copy]
+      }
+    }
+
+    lassign $spare_pitch pitch_x pitch_y
+    set columns 5
+    set tie_nets {}
+    set index 0
+    foreach cell $cells {
+      lassign $cell master_name inst_name
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master $inst_name]
+      set x [expr {$centre_x + [dbu [expr {($index % $columns - $columns / 2) * $pitch_x}]]}]
+      set y [expr {$centre_y + [dbu [expr {($index / $columns - 2) * $pitch_y * 4}]]}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      incr index
+      incr spare_count
+
+      if {$master_name eq $spare_tie} {
+        set tie_net [odb::dbNet_create $block ${inst_name}_low]
+        [$inst findITerm L] connect $tie_net
+        $inst setDoNotTouch 1
+        lappend tie_nets $tie_net
+        continue
+      }
+
+      set input_index 0
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT"} { continue }
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+          continue
+        }
+        if {[$mterm getSigType] ne "SIGNAL"} { continue }
+        $iterm connect [lindex $tie_nets [expr {($index + $input_index) % [llength $tie_nets]}]]
+        incr input_index
+      }
+      if {![is_register $master_name]} { $inst setDoNotTouch 1 }
+    }
+    foreach tie_net $tie_nets { $tie_net setDoNotTouch 1 }
+    puts $spare_report [format "%-12s %7d %9.1f %9.1f %6d" $name [llength $group] \
+      [microns $centre_x] [microns $centre_y] [llength $cells]]
+  }
+}
+close $spare_report
+puts "PLACE $spare_count spare cells in [expr {[llength $spare_clusters] / 3}] units"
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own beside its pin.
 # buffer_ports leaves out clocks and the ports under case analysis, which

@@ -65,6 +65,44 @@ set place_dont_use_except {HB*}
 set place_wire_rc_clock_layer M5
 set place_port_buffer BUFx4_ASAP7_75t_L
 
+# SPARE CELLS
+# One kit for every cluster, and the clusters of each unit by the name
+# prefixes of its registers, both derived in the specification. Spares keep out of the west-to-east bus, the band of the
+# west and east pins widened by the margin.
+set spare_kit {
+  DFFHQNx1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 1
+  MAJx2_ASAP7_75t_R 1
+  AND4x1_ASAP7_75t_R 1
+  NOR3x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_ties 2                           ;# tie cells a cluster
+set spare_clusters {
+  cond_array  {u_cond_array.}              9
+  sequencer   {u_sequencer. u_stream_in.}  8
+  mac0        {{g_group\[0\].}}            3
+  mac1        {{g_group\[1\].}}            3
+  mac2        {{g_group\[2\].}}            3
+  mac3        {{g_group\[3\].}}            3
+  embed       {u_embed.}                   3
+  registers   {u_csr. u_regport.}          10
+  gate_unit   {u_gate_unit.}               2
+  mask        {u_mask_applier.}            8
+}
+set spare_bus_margin 3.0                   ;# um beyond the pin window
+set spare_skip {u_csr.staging}              ;# registers that place no cluster
+set spare_blockage_margin 3.0              ;# um between a cluster and a blockage
+set spare_pitch {2.16 0.27}                ;# kit grid before legalization
+
 # LEAKAGE RECOVERY
 # Guard bands in ps, derived in the release 1.1 run record.
 set recover_setup_guard 10.0               ;# kept at sign-off
