@@ -128,8 +128,23 @@ $(PNR)/5_route.odb: $(PNR)/5_route.sha
 $(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
 	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
 
+# $(call eco_session,CORNER,INPUT_DB,OUTPUT_DB): the timing ECO with one
+# corner loaded, as in {ff FF}
+define eco_session
+	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$2 OUT=$3 ECO_CORNERS="$1" \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+		$(call place_and_route,flow/eco.tcl,$(basename $3).log) > /dev/null || { tail -20 $(basename $3).log; exit 1; }
+endef
+
+# The timing ECO runs in sessions of one corner each: hold at FF, then slew
+# and setup at SS, where the new hold buffers' slews are judged, then hold
+# at FF once more behind whatever that session changed. A session that
+# finds nothing to repair passes its input on.
 $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
-	$(call layout_stage,flow/eco.tcl,$(PNR)/5_route.odb)
+	@mkdir -p $(PNR)
+	$(call eco_session,ff FF,$(PNR)/5_route.odb,$(PNR)/5_eco_ff.odb)
+	$(call eco_session,ss SS,$(PNR)/5_eco_ff.odb,$(PNR)/5_eco_ss.odb)
+	$(call eco_session,ff FF,$(PNR)/5_eco_ss.odb,$@)
 
 # LEAKAGE RECOVERY
 # Sessions of one corner each: cells are swapped and downsized against
@@ -144,9 +159,7 @@ $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	$(call recover_phase,swap,$(PNR)/5_eco.odb,$(PNR)/5_recover_swap.odb)
 	$(call recover_phase,route,$(PNR)/5_recover_swap.odb,$(PNR)/5_recover_route.odb)
 	$(call recover_phase,hold,$(PNR)/5_recover_route.odb,$(PNR)/5_recover_hold.odb)
-	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$(PNR)/5_recover_hold.odb OUT=$@ ECO_CORNERS="ff FF" \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
-		$(call place_and_route,flow/eco.tcl,$(basename $@).log) > /dev/null || { tail -20 $(basename $@).log; exit 1; }
+	$(call eco_session,ff FF,$(PNR)/5_recover_hold.odb,$@)
 	$(call recover_phase,check,$@,$(PNR)/5_recover_check.odb)
 	$(call recover_phase,check_hold,$@,$(PNR)/5_recover_check_hold.odb)
 

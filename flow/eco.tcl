@@ -11,12 +11,16 @@ set_thread_count [env_value THREADS]
 file mkdir $build_dir
 set report_stem [file join $build_dir [file rootname [file tail $out]]]
 
-# The ECO after routing loads SS and FF. As the repair behind the leakage
-# recovery it loads FF alone (ECO_CORNERS), as sign-off judges hold: the
-# port budgets take their clock reference at the mean arrival of the loaded
-# corner, and with SS loaded as well an input hop at FF read 8.9 ps of hold
-# where a session of FF alone read 5.8 ps.
-set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {ss SS ff FF}}]
+# One corner a session, as sign-off judges them: with SS and FF loaded
+# together the port budgets take their clock reference at the mean arrival
+# of both corners, and an input hop at FF read 8.9 ps of hold where a session
+# of FF alone read 5.8 ps. The Makefile runs the sessions in turn, each on
+# the database that the one before it wrote.
+set corners [env_value ECO_CORNERS]
+if {[llength $corners] != 2} {
+  error "ECO_CORNERS must name exactly one corner, as {ff FF}, not {$corners}"
+}
+set corner_tag [lindex $corners 1]
 
 read_kit_lef
 read_corner_liberty $corners
@@ -38,15 +42,38 @@ bar_dont_use
 extract_parasitics -ext_model_file $rules -for_timing
 timing_figures ECO "routed"
 lassign [worst_slacks] setup hold
-puts [format "ECO routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+puts [format "ECO routed at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner_tag $setup $hold]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts "ECO routed: $slew_misses slew and $cap_misses capacitance misses"
+puts "ECO routed at $corner_tag: $slew_misses slew and $cap_misses capacitance misses"
 # Hold is repaired up to the floor that the leakage recovery keeps: its
 # guard band and the allowance for the router's timer against sign-off.
 set hold_margin [expr {$recover_hold_guard + $recover_hold_allowance}]
+
+# CELL CHANGES
+# Cells added, removed or given another master, one a line after the input
+# database, for the leakage recovery's SLVT report.
+set changes_file [file rootname $out].changes
+
+proc write_changes {path in_db before after} {
+  set handle [open $path w]
+  puts $handle "input $in_db"
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      puts $handle "added $name [lindex $state 0]"
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      puts $handle "changed $name [lindex [dict get $before $name] 0] [lindex $state 0]"
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} { puts $handle "removed $name [lindex $state 0]" }
+  }
+  close $handle
+}
+
 if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO nothing to repair"
+  write_changes $changes_file $in_db {} {}
   write_stage $out
   exit
 }
@@ -76,6 +103,17 @@ remove_fillers
 set cells_before [cell_state]
 set nets_before [net_state]
 
+# SPARE CELLS
+# The repair leaves every spare cell alone. The spare flops are held by
+# dont_touch only for the repair, since the tree builder refuses it on a flop.
+set spares_held {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend spares_held $inst
+  }
+}
+
 # REPAIR
 # Routed cells stay where they are, so that only new and resized cells move
 # when the rows are legalized again.
@@ -85,6 +123,9 @@ set nets_before [net_state]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+foreach inst $spares_held {
+  $inst setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -127,6 +168,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 puts "ECO $changed_nets nets changed, $destroyed of them still had wires"
+write_changes $changes_file $in_db $cells_before $cells_after
 
 # ROUTE AGAIN
 fill_rows
@@ -137,8 +179,8 @@ puts "ECO detailed route left $violations violations"
 extract_parasitics -ext_model_file $rules -for_timing
 timing_figures ECO "after the ECO"
 lassign [worst_slacks] setup hold
-puts [format "ECO after the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-puts "ECO after the ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+puts [format "ECO after the ECO at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner_tag $setup $hold]
+puts "ECO after the ECO at $corner_tag: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
 set failures {}
 if {$violations > 0} { lappend failures "$violations routing violations (see $report_stem.drc.rpt)" }

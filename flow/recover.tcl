@@ -148,6 +148,64 @@ proc with_flavour {master flavour} {
   return [regsub {_(SL|L|R)$} $master _$flavour]
 }
 
+proc is_slvt {master} {
+  return [string match *_ASAP7_75t_SL $master]
+}
+
+# SLVT REFUSALS
+# The reason each cell left at SLVT stays there, with its figures. Each
+# phase reads the record of the phase before and writes its own beside its
+# database, and the check reports it.
+set refusals [dict create]
+
+proc refuse {inst reason {detail ""}} {
+  if {[is_slvt [[$inst getMaster] getName]]} {
+    dict set ::refusals [$inst getName] [list $reason $detail]
+  }
+}
+
+# A cell goes back to an earlier master, and its reason is kept where that
+# takes it back to SLVT.
+proc put_back {inst master reason detail} {
+  set before [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {![is_slvt $before]} { refuse $inst $reason $detail }
+}
+
+proc path_detail {path} {
+  return [format "path to %s at %.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+proc write_refusals {path} {
+  set handle [open $path w]
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_slvt $master] || [regexp {^(DECAP|FILLER)} $master]} { continue }
+    if {![dict exists $::refusals [$inst getName]]} {
+      incr missing
+      continue
+    }
+    lassign [dict get $::refusals [$inst getName]] reason detail
+    puts $handle [join [list [$inst getName] $reason $detail] \t]
+  }
+  close $handle
+  if {$missing > 0} { puts "RECOVER $missing SLVT cells without a reason" }
+}
+
+proc read_refusals {path} {
+  set refusals [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} { continue }
+    lassign [split $line \t] name reason detail
+    if {[dict exists $refusals $name]} { error "$name is listed twice in $path" }
+    dict set refusals $name [list $reason $detail]
+  }
+  close $handle
+  return $refusals
+}
+
 proc write_swaps {path swaps} {
   set handle [open $path w]
   foreach {name from to} $swaps {
@@ -156,12 +214,14 @@ proc write_swaps {path swaps} {
   close $handle
 }
 
+# Names keep their escaped brackets, as the database spells them, so the
+# line is split on spaces and never read as a Tcl list.
 proc read_swaps {path} {
   set swaps {}
   set handle [open $path]
   foreach line [split [read $handle] \n] {
     if {$line eq ""} { continue }
-    lappend swaps {*}$line
+    lappend swaps {*}[split [regsub -all { +} [string trim $line] " "] " "]
   }
   close $handle
   return $swaps
@@ -200,7 +260,7 @@ proc point_cell {point} {
 # only those take their size back (their flavour stays), since a smaller
 # RVT or LVT cell saves far less leakage than its change of flavour did.
 # Other paths put their swapped cells back to the cells they had.
-proc revert_on_paths {paths swapped_var {resized_var ""}} {
+proc revert_on_paths {paths reason swapped_var {resized_var ""}} {
   upvar $swapped_var swapped
   if {$resized_var ne ""} {
     upvar $resized_var resized
@@ -233,7 +293,7 @@ proc revert_on_paths {paths swapped_var {resized_var ""}} {
     foreach inst $insts {
       set name [$inst getName]
       if {[dict exists $swapped $name]} {
-        $inst swapMaster [$db findMaster [dict get $swapped $name]]
+        put_back $inst [dict get $swapped $name] $reason [path_detail $path]
         dict unset swapped $name
         incr reverted
       }
@@ -253,13 +313,15 @@ proc endpoint_slack {pin} {
 # time, the cheapest step in leakage first (RVT to LVT before LVT to SLVT),
 # until the endpoint is back above the guard band. A cell that reaches the
 # cell it had leaves the swapped list.
-proc relax_paths {paths swapped_var floor} {
+proc relax_paths {paths swapped_var floor reason} {
   upvar $swapped_var swapped
   set db [ord::get_db]
   set steps_taken 0
   foreach path $paths {
     set pin [get_property $path endpoint]
-    if {[endpoint_slack $pin] >= $floor} { continue }
+    set slack [endpoint_slack $pin]
+    if {$slack >= $floor} { continue }
+    set detail [format "path to %s at %.1f ps" [get_full_name $pin] $slack]
     set names {}
     foreach point [get_property $path points] {
       set inst [point_cell $point]
@@ -277,7 +339,7 @@ proc relax_paths {paths swapped_var floor} {
         if {($target eq "L") != ($cost == 1)} { continue }
         set master_name [with_flavour $current $target]
         if {[flavour_of $original] eq "L" || [$db findMaster $master_name] eq "NULL"} { set master_name $original }
-        $inst swapMaster [$db findMaster $master_name]
+        put_back $inst $master_name $reason $detail
         if {$master_name eq $original} { dict unset swapped $name }
         incr steps_taken
         if {[endpoint_slack $pin] >= $floor} { set met 1; break }
@@ -301,13 +363,31 @@ if {$phase eq "swap"} {
   # CANDIDATES
   set clock_cells [clock_network]
   set candidates {}
+  # Spare cells keep their masters (RVT, tied), the flops among them too,
+  # which carry no dont_touch.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}} { continue }
-    if {[regexp {^(DECAP|FILLER|TAPCELL|TIE)} $master_name]} { continue }
-    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} { continue }
-    lappend candidates [list [$inst getName] [cell_slack $inst setup] [flavour_of $master_name]]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} { continue }
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} $master_name]} { continue }
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match TIE* $master_name]} {
+      refuse $inst "tie cell"
+      continue
+    }
+    if {[string match spare_* $name]} {
+      refuse $inst "spare cell"
+      continue
+    }
+    if {[dict exists $clock_cells $name]} {
+      refuse $inst "clock network"
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      refuse $inst "dont_touch"
+      continue
+    }
+    lappend candidates [list $name [cell_slack $inst setup] [flavour_of $master_name]]
   }
   puts "RECOVER [llength $candidates] candidate cells, [dict size $clock_cells] clock cells kept"
 
@@ -327,23 +407,38 @@ if {$phase eq "swap"} {
   set tried 0
   foreach item $order {
     lassign $item name slack flavour
-    if {$slack < $setup_guard} { continue }
     set inst [$block findInst $name]
+    if {$slack < $setup_guard} {
+      refuse $inst "not tried, setup under the floor" [format "%.1f ps at its pins" $slack]
+      continue
+    }
     set original [[$inst getMaster] getName]
     set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
+    set reason "no slower flavour"
+    set details {}
     foreach target $targets {
       set master [$db findMaster [with_flavour $original $target]]
       if {$master eq "NULL"} { continue }
       incr tried
       set slew_before [load_slew $inst]
       $inst swapMaster $master
-      if {[cell_slack $inst setup] >= $setup_guard && [sta::max_slew_violation_count] <= $slew_misses
-          && [load_slew $inst] <= max($recover_slew_ceiling, $slew_before)} {
+      set cell_setup [cell_slack $inst setup]
+      if {$cell_setup < $setup_guard} {
+        set reason "swap undone, setup under the floor"
+        lappend details [format "%sVT %.1f ps at its pins" $target $cell_setup]
+      } elseif {[sta::max_slew_violation_count] > $slew_misses} {
+        set reason "swap undone, new slew miss"
+        lappend details "${target}VT"
+      } elseif {[set slew [load_slew $inst]] > max($recover_slew_ceiling, $slew_before)} {
+        set reason "swap undone, slew ceiling"
+        lappend details [format "%sVT %.0f ps on its nets" $target $slew]
+      } else {
         dict set swapped $name $original
         break
       }
       $inst swapMaster [$db findMaster $original]
     }
+    if {![dict exists $swapped $name]} { refuse $inst $reason [join $details "; "] }
   }
   puts [format "RECOVER threshold voltage: %d of %d tried swaps kept, standard-cell leakage %.1f uW" \
     [dict size $swapped] $tried [standard_leakage]]
@@ -353,7 +448,8 @@ if {$phase eq "swap"} {
   for {set round 0} {$round < 5} {incr round} {
     set paths [failing_paths setup $setup_guard]
     if {[llength $paths] == 0} { break }
-    puts "RECOVER flavour round $round: [llength $paths] endpoints below the guard band, [relax_paths $paths swapped $setup_guard] steps back"
+    set steps [relax_paths $paths swapped $setup_guard "stepped back, setup path under the floor"]
+    puts "RECOVER flavour round $round: [llength $paths] endpoints below the guard band, $steps steps back"
   }
 
   # DOWNSIZING
@@ -418,7 +514,8 @@ if {$phase eq "swap"} {
   for {set round 0} {$round < 8} {incr round} {
     set paths [failing_paths setup $setup_guard]
     if {[llength $paths] == 0} { break }
-    puts "RECOVER size round $round: [llength $paths] endpoints below the guard band, [revert_on_paths $paths swapped resized] cells put back"
+    set reverted [revert_on_paths $paths "put back, setup path under the floor after downsizing" swapped resized]
+    puts "RECOVER size round $round: [llength $paths] endpoints below the guard band, $reverted cells put back"
   }
   lassign [worst_slacks] setup hold
   set leakage_after [standard_leakage]
@@ -436,6 +533,7 @@ if {$phase eq "swap"} {
   }
   write_swaps $swap_file $list
   puts "RECOVER [expr {[llength $list] / 3}] cells changed, listed in $swap_file"
+  write_refusals [file rootname $out].slvt
   write_db $out
   exit
 }
@@ -449,6 +547,7 @@ if {$phase eq "route"} {
   # guard band or on a net over the slew limit first goes back to its old
   # size, which is routed once more, and then to its old flavour.
   set swaps [read_swaps [file rootname $in_db].swaps]
+  set refusals [read_refusals [file rootname $in_db].slvt]
   set original [dict create]
   set resized [dict create]
   foreach {name from to} $swaps {
@@ -512,19 +611,39 @@ if {$phase eq "route"} {
         set inst [point_cell $point]
         if {$inst ne "NULL" && [dict exists $resized [$inst getName]]} { lappend sized [$inst getName] }
       }
+      # A resized cell beside the path, on a net that the path drives, was
+      # moved by legalization and its net routed again, so the path can lose
+      # slack with no changed cell of its own.
+      if {[llength $sized] == 0} {
+        foreach point [get_property $path points] {
+          set inst [point_cell $point]
+          if {$inst eq "NULL"} { continue }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} { continue }
+            foreach load [$net getITerms] {
+              set name [[$load getInst] getName]
+              if {[dict exists $resized $name] && $name ni $sized} { lappend sized $name }
+            }
+          }
+        }
+      }
       if {[llength $sized] > 0} {
-        foreach name $sized { dict set suspects $name 1 }
+        foreach name $sized {
+          dict set suspects $name [list "put back after routing, setup path under the floor" [path_detail $path]]
+        }
       } else {
         lappend relax $path
       }
     }
     foreach name [slew_cells] {
-      dict set suspects $name 1
+      dict set suspects $name [list "put back after routing, slew limit missed" "on a net of the cell"]
     }
     set ceiling [slew_ceiling_cells $original]
     puts "RECOVER round $round: [llength $ceiling] changed cells drive a slew above [format %.0f $recover_slew_ceiling] ps"
     foreach name $ceiling {
-      dict set suspects $name 1
+      set slew [load_slew [$block findInst $name]]
+      dict set suspects $name [list "put back after routing, slew ceiling" [format "%.0f ps on its nets" $slew]]
     }
     set moved {}
     set reverted 0
@@ -534,7 +653,7 @@ if {$phase eq "route"} {
         dict unset resized $name
         lappend moved $name
       } elseif {[dict exists $original $name]} {
-        [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+        put_back [$block findInst $name] [dict get $original $name] {*}[dict get $suspects $name]
         dict unset original $name
         incr reverted
       }
@@ -545,7 +664,7 @@ if {$phase eq "route"} {
       dict for {name from} $original {
         if {![dict exists $resized $name]} { dict set kept_footprint $name $from }
       }
-      incr reverted [relax_paths $relax kept_footprint $setup_guard]
+      incr reverted [relax_paths $relax kept_footprint $setup_guard "stepped back after routing, setup path under the floor"]
       dict for {name from} $original {
         if {![dict exists $resized $name] && ![dict exists $kept_footprint $name]} { dict unset original $name }
       }
@@ -576,6 +695,7 @@ if {$phase eq "route"} {
     if {$now ne $from} { lappend kept $name $from $now }
   }
   write_swaps $swap_file $kept
+  write_refusals [file rootname $out].slvt
   write_db $out
   exit
 }
@@ -595,6 +715,65 @@ if {$phase eq "check_hold"} {
   exit
 }
 if {$phase eq "check"} {
+  # SLVT REPORT
+  # Every SLVT cell of the result, one a line, with its reason: the hold
+  # phase's record, or the repair's list of the cells that it added or
+  # changed. A cell without a reason fails the stage.
+  set handle [open [file rootname $in_db].changes]
+  set repair_input ""
+  set repaired [dict create]
+  foreach line [split [read $handle] \n] {
+    lassign [split [regsub -all { +} [string trim $line] " "] " "] kind name from to
+    if {$kind eq "input"} { set repair_input $name }
+    if {$kind eq "added"} { dict set repaired $name [list "added by the timing repair at FF" ""] }
+    if {$kind eq "changed" && ![is_slvt $from]} {
+      dict set repaired $name [list "changed to SLVT by the timing repair at FF" "from $from"]
+    }
+  }
+  close $handle
+  if {$repair_input eq ""} { error "[file rootname $in_db].changes names no input database" }
+  set recorded [read_refusals [file rootname $repair_input].slvt]
+
+  set counts [dict create]
+  set rows {}
+  set logic 0
+  set unaccounted 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_slvt $master]} { continue }
+    set name [$inst getName]
+    if {[regexp {^(DECAP|FILLER)} $master]} {
+      set entry [list "fill cell" ""]
+    } elseif {[dict exists $recorded $name]} {
+      set entry [dict get $recorded $name]
+    } elseif {[dict exists $repaired $name]} {
+      set entry [dict get $repaired $name]
+    } else {
+      set entry [list "UNACCOUNTED" ""]
+      incr unaccounted
+    }
+    if {[lindex $entry 0] ne "fill cell"} { incr logic }
+    dict incr counts [lindex $entry 0]
+    lappend rows [list $name $master {*}$entry]
+  }
+  set report [file rootname $in_db].slvt.rpt
+  set handle [open $report w]
+  puts $handle "SLVT cells of [file tail $in_db]: $logic with a function and [expr {[llength $rows] - $logic}] fill cells"
+  puts $handle ""
+  puts $handle [format "%-56s %6s" reason cells]
+  foreach {reason count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    puts $handle [format "%-56s %6d" $reason $count]
+  }
+  puts $handle [format "%-56s %6d" all [llength $rows]]
+  puts $handle ""
+  puts $handle [format "%-64s %-24s %s" cell master reason]
+  foreach row [lsort -index 2 [lsort -index 0 $rows]] {
+    lassign $row name master reason detail
+    puts $handle [format "%-64s %-24s %s" $name $master [expr {$detail eq "" ? $reason : "$reason, $detail"}]]
+  }
+  close $handle
+  puts "RECOVER SLVT: $logic cells with a function and [expr {[llength $rows] - $logic}] fill cells, reasons in $report"
+
   lassign [worst_slacks] setup hold
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
@@ -602,9 +781,17 @@ if {$phase eq "check"} {
   # A fresh session reads up to a few tenths of a picosecond apart from the
   # route session, which judged against the floor.
   set check_floor [expr {$setup_guard - 0.5}]
+  set failures {}
   if {$setup < $check_floor || $slews > 0 || $caps > 0} {
-    error [format "setup slack %.1f ps against a floor of %.1f ps, %d slew and %d capacitance misses" \
+    lappend failures [format "setup slack %.1f ps against a floor of %.1f ps, %d slew and %d capacitance misses" \
       $setup $check_floor $slews $caps]
+  }
+  if {$unaccounted > 0} {
+    lappend failures "$unaccounted SLVT cells without a reason (UNACCOUNTED in $report)"
+  }
+  if {[llength $failures] > 0} {
+    foreach failure $failures { puts "RECOVER FAIL $failure" }
+    error [join $failures "; "]
   }
   exit
 }
@@ -615,6 +802,7 @@ if {$phase eq "check"} {
 # cells on a path below the hold guard band go back to the cells they had;
 # a change of flavour needs no new wires.
 set swaps [read_swaps [file rootname $in_db].swaps]
+set refusals [read_refusals [file rootname $in_db].slvt]
 set swapped [dict create]
 foreach {name from to} $swaps {
   if {[[$db findMaster $from] getWidth] == [[$db findMaster $to] getWidth]} {
@@ -624,7 +812,8 @@ foreach {name from to} $swaps {
 for {set round 0} {$round < 5} {incr round} {
   set paths [failing_paths hold $hold_guard]
   if {[llength $paths] == 0} { break }
-  puts "RECOVER round $round: [llength $paths] endpoints below the hold guard band, [revert_on_paths $paths swapped] cells put back"
+  set reverted [revert_on_paths $paths "put back, hold path under the floor at FF" swapped]
+  puts "RECOVER round $round: [llength $paths] endpoints below the hold guard band, $reverted cells put back"
 }
 lassign [worst_slacks] setup hold
 puts [format "RECOVER worst hold slack %.1f ps at FF" $hold]
@@ -641,4 +830,5 @@ foreach {name from to} $swaps {
 }
 write_swaps $swap_file $kept
 puts "RECOVER [expr {[llength $kept] / 3}] changed cells kept"
+write_refusals [file rootname $out].slvt
 write_stage $out
