@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it. They worked concrete cases through the plan and reported only faults
 they could show. A second review of the plan added the cases SR-1 to SR-3, and the
 first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
-recovery) added SR-7 and SR-8.
+recovery) added SR-7 and SR-8, and release 1.2 (spare cells and the mask
+floor made in the metal layers) SR-9 to SR-13.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -172,7 +173,71 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        (10% under the limit) goes back to its old size and then flavour.
      - sign-off electrical check (R04)
 
+   * - SR-9
+     - With the eight floor flops in the register port's clusters, each
+       floor bit crosses 85 to 135 um to the mask applier and then the
+       8-bit carry chain and the select into the mask register: about
+       940 ps at SS with uncertainty and derate by the Liberty and wire
+       estimates, 967 ps at 115 um, against 943 ps. The four mask clusters
+       held four MAJ and 8 AO22 where the patch needs seven and 16.
+     - high
+     - The mask applier gets eight clusters, and the floor flops, their
+       write logic, the compare and the select all stand there. The long
+       hops become the write data and the read-back, single-stage paths of
+       about 420 ps, with a buffer on any net over 100 um.
+     - sign-off setup at SS on the changed layout; the ECO's run record
+       gives each floor bit's wire length (R06)
+   * - SR-10
+     - A 16-bit register field with read-back did not fit the register
+       port's six clusters (12 flops), two of which stood at the weight
+       staging register in the lane channel, 45 to 70 um from the access
+       and read data registers. The floor's decode also took all six AND4.
+     - medium
+     - Ten clusters for the register port, placed by its registers without
+       the staging register, so that 20 flops and 10 AND4 stand beside the
+       access and read data registers and a 16-bit field still fits after
+       the floor.
+     - spare placement report of the base (R05)
+   * - SR-11
+     - The specification put the 88 spare flops at 0.2% of the clock's
+       sinks. They are 0.74% of its 11,874 sinks and 7% of the ungated
+       registers, and 21 of the 28 ungated registers at the lane 16-31 tap
+       are spares, so they set that tree's shape with 2.2 ps of insertion
+       margin left in R04.
+     - low
+     - Figures corrected (104 flops after SR-9 and SR-10), and the insertion
+       measured on the routed base.
+     - own clock report at SS, TT and FF (R05)
+   * - SR-12
+     - Eleven cells of one MAC cluster stood in the partial blockage of the
+       lane 16-31 channel mouth, which turns soft after global placement,
+       against the plan's text that spares stay out of blockages.
+     - low
+     - A cluster whose kit would reach a blockage moves 3 um south of it.
+     - spare placement report and the layout picture (R05)
+   * - SR-13
+     - The change was made in rtl/ in place and the patch in eco/ was not
+       applied by any make step, so a clean build would have synthesized
+       MASK_FLOOR into the base as ordinary registers, and the rebuilt base
+       would not be the spare-only base of the frozen start.
+     - high
+     - rtl/ holds the new function, and make builds the base from a copy
+       with eco/mask_floor.patch taken back. Only the metal-only change
+       brings the floor into the layout.
+     - clean-clone make signoff: the base netlist has no floor register and
+       the changed layout passes the frozen check against it (R06)
+
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the
 weight-word and cycle table, the accumulator range, the weight and
 activation bandwidth, and the port setup budgets.
+
+For release 1.2 the review also worked, and found to close: hold on the
+floor's write path at FF, the floor register on the ungated clock, the bus
+band and the macro halos on the placed candidate, the tie cells (no fanout
+or capacitance limit in the Liberty), the spares keeping their masters
+through the timing ECO, the scan chains and their shift check, the
+equivalence check with renamed registers, the floor's reset with the
+compute domain alone, a write refused in the cycle of a frame's first bin,
+the floor staying constant through a frame, and the AUX window showing the
+masks before the floor.

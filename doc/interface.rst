@@ -211,6 +211,11 @@ RO registers ignore writes. W1C bits clear where a 1 is written.
      - COND_MASK
      - RW
      - 14:0 bit n-1 conditions layer En in operation
+   * - 0x0016
+     - MASK_FLOOR
+     - RW
+     - 7:0 mask floor: the least mask that the mask applier applies
+       (release 1.2)
    * - 0x0018
      - FRAMES_DONE
      - RO
@@ -256,7 +261,14 @@ RO registers ignore writes. W1C bits clear where a 1 is written.
      - bits 12:11 bank, 10:3 row, 2:0 part. Part ``p`` is bits
        ``32p + 31 : 32p`` of the bank's row. Idle only
 
-All registers of the compute domain reset to 0.
+All registers of the compute domain reset to 0. Bits that a register's row
+does not list read 0.
+
+MASK_FLOOR raises every mask of an operation frame to at least its value
+before the mask applier uses it (see the specification, *Mask head and mask
+applier*). At 0, the reset value, the south stream is exactly that of
+release 1.1, in which 0x0016 was an unlisted address. The masks that the
+AUX window shows are those of the mask head, before the floor.
 
 Busy refusals
 ~~~~~~~~~~~~~
@@ -266,7 +278,7 @@ discard), and while a command runs. While it is busy, these accesses are
 refused: they count in ERR_BUSY, a refused read returns 0 and a refused
 write changes nothing.
 
-- writes to CMD, FEAT_SHIFT, COND_MASK and LAYER_SHIFT
+- writes to CMD, FEAT_SHIFT, MASK_FLOOR, COND_MASK and LAYER_SHIFT
 - reads and writes of the AUX and WEIGHT windows
 
 CTRL and IRQ_STATUS writes and all other reads are always served. A mode

@@ -225,8 +225,12 @@ for ``k`` from 0 to 7, with ``h2`` the new GRU 2 state of that bin. Only
 lane 0 is used: ``m[b] = sig(sat8(rne(acc[0], R)))``.
 
 The mask applier sends bin ``b`` south as
-``(sat16(rne(re * m[b], 8)), sat16(rne(im * m[b], 8)))``, packed as on the
-west input, where ``re`` and ``im`` are the raw input bin.
+``(sat16(rne(re * f[b], 8)), sat16(rne(im * f[b], 8)))``, packed as on the
+west input, where ``re`` and ``im`` are the raw input bin and
+``f[b] = max(m[b], MASK_FLOOR)``. MASK_FLOOR is 0 after a reset of the
+compute domain, which gives ``f[b] = m[b]`` as in release 1.1. A write to it
+is refused while the engine is busy, so the floor never changes within a
+frame.
 
 Enrollment
 ~~~~~~~~~~
@@ -759,3 +763,180 @@ off their own paths, and two sessions of their own judge setup at SS and
 hold at FF once more. The clock network and the registers' sizes stay as
 the tree builder left them, since the insertion delay at SS is close to its
 limit.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a later change
+of function can be made in the metal layers alone, after the chip's base
+layers are taped out.
+
+Count
+~~~~~
+
+We size the spares for the changes this block is likely to need. The mask
+floor of release 1.2 needs 8 flops, about 40 gates in the register port's
+area (address decode, write enable, refusal, read-back) and about 30 beside
+the mask applier (an 8-bit compare and a select). A new 16-bit register
+field with its read-back needs 16 flops and about 50 gates. Single fixes in
+the datapath units need a few gates each, anywhere. Two or three such
+changes over the block's life, with room to reach a cluster near the logic
+they change, come to 1% to 2% of the 64,000 placed cells. We place 52
+clusters of one kit of 20 cells, 1,040 cells in all (1.6%).
+
+.. list-table:: Spare kit (RVT)
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - DFFHQNx1
+     - 2
+     - register bits
+   * - INVx1, BUFx2
+     - 2, 1
+     - polarity, longer nets
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 2, 2, 1, 1
+     - general logic
+   * - AO21x1, AO22x1, OAI22x1
+     - 1, 2, 1
+     - selects and read-back terms
+   * - MAJx2
+     - 1
+     - compare and carry chains
+   * - AND4x1, NOR3x1
+     - 1, 1
+     - address decode
+   * - TIELOx1
+     - 2
+     - ties for the kit's inputs
+
+The kit is RVT, as are nine tenths of the logic after the leakage recovery,
+so a spare leaks as little as its neighbours and a patch on a path with
+slack times like the logic around it. A patch on a path near its limit
+needs a new base. The kit has no XOR2 or XNOR2, because the kit's FF RVT
+library has no arc for them, and builds them from NAND2 where needed.
+
+Placement
+~~~~~~~~~
+
+The clusters of each unit are placed by query after the first global
+placement and the scan stitch, in proportion to the unit's logic. A unit's
+logic is its registers and the cells in their fan-in cones, counted on the
+release 1.1 netlist. Seven clusters beyond their share go to the register
+port and control registers, and seven to the mask applier. The mask floor
+then fits beside the mask applier with its register, and a 16-bit register
+field still fits beside the register port after it. The other 38 follow the
+shares.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - unit
+     - share of logic
+     - clusters
+   * - conditioning array
+     - 23.8%
+     - 9
+   * - sequencer and input stage
+     - 20.6%
+     - 8
+   * - MAC groups (four) with the weight row registers
+     - 32.8%
+     - 12 (3 each)
+   * - embedding unit
+     - 8.6%
+     - 3
+   * - register port and control registers
+     - 6.2%
+     - 10
+   * - gate unit
+     - 5.9%
+     - 2
+   * - mask applier
+     - 2.0%
+     - 8
+
+Each unit's registers are split along their longer spread into as many
+groups of equal count as the unit has clusters, and a kit goes to the
+median of each group. The weight staging register is left out of the
+register port's count, since it lies in the lane channel, far from the
+access and read data registers. A cluster that would land in the band of
+the west-to-east bus (the west and east pin window, 3 um wider on each
+side) moves just outside it, and one that would reach a blockage, a channel
+mouth among them, moves 3 um south of it. Legalization then keeps every
+spare out of the macro halos.
+
+Ties, clock and exclusions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every spare input is tied low to one of its cluster's two tie cells, and
+  every output is left open. A patch disconnects an input from its tie net
+  and connects it to a functional net, and connects the output.
+- The spare flops are connected to ``clk`` before the clock tree is built,
+  so each one joins the ungated tree of its nearest tap and is balanced with
+  the registers around it. A register made from spares must then run on the
+  clock it needs without a gate, and a flop added later to a routed leaf
+  net would be out of balance by its wire. The 104 flops are 0.9% of the
+  clock's 11,900 sinks but about 8% of the ungated registers, and at the
+  lane 16-31 tap most ungated sinks are spares, so they set the shape of
+  that tap's free tree. The insertion delay is measured on the routed base.
+- The spares are created after the scan chains are stitched, and the flops
+  are plain DFFHQN with no scan twin, so no spare is in a chain. A register
+  made from spares is therefore not scanned.
+- The logic spares, the tie cells and the tie nets are held by dont_touch,
+  so repairs neither size nor remove them. The tree builder refuses a
+  dont_touch flop, so the spare flops are free, and the leakage recovery and
+  the timing ECO skip every cell named ``spare_*`` by name.
+- Fill and taps are placed around the spares, and their places are part of
+  the base layers.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change made after the base layers are fixed keeps every cell and its
+place, fill included:
+
+#. The new RTL is synthesized, and sign-off's equivalence check proves the
+   changed layout's netlist against that synthesis.
+#. A patch script reads the routed base database, finds the cells and
+   nets it changes by query, and connects spare cells only. No cell is
+   added, removed or moved. Logic that the change replaces stays in place
+   with its inputs tied and its outputs open.
+#. Only the changed nets are routed. Every other wire is held, and the
+   layers that the change needs are named in its run record. An own check
+   compares the changed GDS with the base's on every base layer and every
+   held metal and via layer.
+#. The changed layout has a sign-off configuration of its own, with the
+   same limits and a frozen table that names the base database as its
+   start.
+
+From release 1.2 the RTL in the repository is the changed function. The
+base layout is built from a copy of it with the change taken back
+(``eco/mask_floor.patch`` applied in reverse), so that a clean build makes
+the same base layers and then the change.
+
+Mask floor patch
+~~~~~~~~~~~~~~~~
+
+The floor's logic is split over two places, so that its one long path is
+a register-to-register hop with time to spare.
+
+- Beside the mask applier (its eight clusters): the eight floor flops, each
+  with a write select and a reset term (AO22 and NOR2), the 8-bit compare
+  of the incoming mask with the floor as a carry chain (OR2 and seven MAJ),
+  and the select in front of each mask register bit (AO22).
+- Beside the register port (its ten clusters): the decode of 0x0016 from
+  the address register (AND4 and NOR3), the write enable and the refusal
+  term (with the engine's busy and frame-accept signals), the merge of the
+  refusal into the existing one (AND2 on its inverted net), and the
+  read-back term of each read data bit (AO21, or NOR2 and OR2).
+- The write data and the read-back cross between the two, about 100 um,
+  each with a buffer where the net is longer than 100 um, because a x1
+  driver would reach 292 ps of slew at 20 fF, over the 288-ps ceiling.
+
+The nets to tap are found by function, since synthesis keeps only register
+names. ``scripts/eco_nets.py`` simulates the routed netlist and the RTL
+with the registers as cut points and proves each candidate net equal to its
+RTL signal, or its complement, before the patch uses it.
