@@ -6,7 +6,7 @@ it. They worked concrete cases through the plan and reported only faults
 they could show. A second review of the plan added the cases SR-1 to SR-3, and the
 first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
 recovery) added SR-7 and SR-8, and release 1.2 (spare cells and the mask
-floor made in the metal layers) SR-9 to SR-13.
+floor made in the metal layers) SR-9 to SR-14.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -226,6 +226,19 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        brings the floor into the layout.
      - clean-clone make signoff: the base netlist has no floor register and
        the changed layout passes the frozen check against it (R06)
+   * - SR-14
+     - A trial of the floor patch on the first spare base: the register
+       port's refusal, read data and staging paths had 15 to 23 ps of setup
+       at SS, because the leakage recovery had spent the 126 to 190 ps that
+       the timing ECO left there. The refusal merge and the read-back OR
+       then missed by 143 to 382 ps.
+     - high
+     - The recovery keeps the flavours of the logic in front of the
+       register port's and control registers' flip-flops. The patch merges
+       the 0x0016 write into the refusal gate's register-only input, and
+       brings the access state in one gate before each use.
+     - the changed layout's sign-off setup at SS and the endpoint
+       comparison with the base (R06)
 
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the

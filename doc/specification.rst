@@ -885,6 +885,11 @@ Ties, clock and exclusions
 - The spares are created after the scan chains are stitched, and the flops
   are plain DFFHQN with no scan twin, so no spare is in a chain. A register
   made from spares is therefore not scanned.
+- The leakage recovery leaves the logic in front of the register port's
+  and control registers' flip-flops (``u_csr``, ``u_regport``) at the
+  flavours of the timing ECO. A recovered base kept only 15 ps of setup on
+  the refusal, read data and staging paths there (126 to 190 ps before the
+  recovery), so any patch that taps them would break the guard band.
 - The logic spares, the tie cells and the tie nets are held by dont_touch,
   so repairs neither size nor remove them. The tree builder refuses a
   dont_touch flop, so the spare flops are free, and the leakage recovery and
@@ -928,10 +933,17 @@ a register-to-register hop with time to spare.
   of the incoming mask with the floor as a carry chain (OR2 and seven MAJ),
   and the select in front of each mask register bit (AO22).
 - Beside the register port (its ten clusters): the decode of 0x0016 from
-  the address register (AND4 and NOR3), the write enable and the refusal
-  term (with the engine's busy and frame-accept signals), the merge of the
-  refusal into the existing one (AND2 on its inverted net), and the
-  read-back term of each read data bit (AO21, or NOR2 and OR2).
+  the address register (AND4 and NOR3), the write enable (with the engine's
+  busy and frame-accept signals), the refusal, and the read-back term of
+  each read data bit (NOR2 and OR2). The decode reads registers alone and
+  the access state comes in one gate before each use, since it is the late
+  input of the register port's paths.
+- The refusal is one complex gate in the base, ``(~busy & ~accept) |
+  (B1 & B2) | ~exec`` giving the inverted refusal, whose B term is the
+  inverted list of guarded accesses wherever the other two terms are 0. An
+  AND on its B2 input adds the 0x0016 write to that list, on a path from
+  registers alone, so ERR_BUSY and the error interrupt count the refusal
+  and the late paths through the gate keep their timing.
 - The write data and the read-back cross between the two, about 100 um,
   each with a buffer where the net is longer than 100 um, because a x1
   driver would reach 292 ps of slew at 20 fF, over the 288-ps ceiling.

@@ -363,6 +363,44 @@ if {$phase eq "swap"} {
   # CANDIDATES
   set clock_cells [clock_network]
   set candidates {}
+
+  # The logic in front of the registers of the units that a change in the
+  # metal layers is most likely to touch keeps the flavours of the timing
+  # ECO, and with them its slack (about 120 ps there, against 15 ps after
+  # the recovery), for the spare cells to spend.
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} { continue }
+    foreach prefix $recover_headroom_units {
+      if {[string first $prefix [$inst getName]] == 0} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI SE}} { lappend frontier [$iterm getNet] }
+        }
+      }
+    }
+  }
+  set headroom_pins [llength $frontier]
+  set headroom_cells [dict create]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set driver [$iterm getInst]
+        set master_name [[$driver getMaster] getName]
+        if {[regexp {^(SDF|DFF|ASYNC_DFF|ICG|fakeram)} $master_name]} { continue }
+        dict set headroom_cells [$driver getName] 1
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "RECOVER [dict size $headroom_cells] cells kept for headroom in front of $headroom_pins register pins"
   # Spare cells keep their masters (RVT, tied), the flops among them too,
   # which carry no dont_touch.
   foreach inst [$block getInsts] {
@@ -385,6 +423,10 @@ if {$phase eq "swap"} {
     }
     if {[$inst isDoNotTouch]} {
       refuse $inst "dont_touch"
+      continue
+    }
+    if {[dict exists $headroom_cells $name]} {
+      refuse $inst "headroom for metal-only changes"
       continue
     }
     lappend candidates [list $name [cell_slack $inst setup] [flavour_of $master_name]]

@@ -126,4 +126,5 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_row_band 2.16                     ;# serpentine band height
+set recover_headroom_units {u_csr. u_regport.} ;# their logic keeps the timing ECO's flavours
 set recover_slew_ceiling 288.0             ;# most slew on a changed cell's nets, 10% below 320
