@@ -171,6 +171,7 @@ module nyeri_tse (
   logic         apply_ready;
   logic [31:0]  apply_bin;
   logic [7:0]   apply_mask;
+  logic [7:0]   mask_floor;
   logic         apply_last;
   logic         south_done;
 
@@ -259,6 +260,7 @@ module nyeri_tse (
     .irq_level          (irq_level),
     .mode               (mode),
     .feat_shift         (feat_shift),
+    .mask_floor         (mask_floor),
     .cond_mask          (cond_mask),
     .layer_shift        (layer_shift),
     .busy               (engine_busy),
@@ -559,6 +561,7 @@ module nyeri_tse (
     .in_ready     (apply_ready),
     .in_bin       (apply_bin),
     .in_mask      (apply_mask),
+    .in_floor     (mask_floor),
     .in_last      (apply_last),
     .south_valid  (south_valid),
     .south_last   (south_last),

@@ -16,6 +16,7 @@ module tse_csr (
 
   output logic [1:0]   mode,
   output logic [3:0]   feat_shift,
+  output logic [7:0]   mask_floor,
   output logic [14:0]  cond_mask,
   output logic [79:0]  layer_shift,        // field n at [4n +: 4]
 
@@ -116,7 +117,7 @@ module tse_csr (
   assign in_aux    = (access_addr[13:10] == 4'b0100);
   assign guarded   = in_weight || in_aux ||
                      (access_we && (access_addr == 14'h0011 || access_addr == 14'h0014 ||
-                                    access_addr == 14'h0015 ||
+                                    access_addr == 14'h0015 || access_addr == 14'h0016 ||
                                     (access_addr >= 14'h0020 && access_addr <= 14'h0033)));
   // A frame taken in this very cycle already counts as busy.
   assign refused   = exec && guarded && (busy || frame_accept);
@@ -242,6 +243,7 @@ module tse_csr (
       mode        <= 2'd0;
       irq_enable  <= 3'd0;
       feat_shift  <= 4'd0;
+      mask_floor  <= 8'd0;
       cond_mask   <= 15'd0;
       layer_shift <= 80'd0;
     end else if (write_ok) begin
@@ -254,6 +256,9 @@ module tse_csr (
       end
       if (access_addr == 14'h0015) begin
         cond_mask <= access_wdata[14:0];
+      end
+      if (access_addr == 14'h0016) begin
+        mask_floor <= access_wdata[7:0];
       end
       for (int n = 0; n < 20; n++) begin
         if (access_addr == 14'h0020 + 14'(n)) begin
@@ -367,6 +372,7 @@ module tse_csr (
       14'h0013: register_value = {29'd0, irq_status};
       14'h0014: register_value = {28'd0, feat_shift};
       14'h0015: register_value = {17'd0, cond_mask};
+      14'h0016: register_value = {24'd0, mask_floor};
       14'h0018: register_value = frames_done;
       14'h0019: register_value = {16'd0, enroll_frames};
       14'h001a: register_value = {16'd0, err_short};

@@ -10,6 +10,7 @@ module tse_mask_applier (
   output logic        in_ready,
   input  logic [31:0] in_bin,
   input  logic [7:0]  in_mask,
+  input  logic [7:0]  in_floor,           // static while a frame is out
   input  logic        in_last,
 
   // SOUTH STREAM
@@ -89,7 +90,7 @@ module tse_mask_applier (
 
   always_ff @(posedge pipe_clk) begin
     bin <= in_bin;
-    bin_mask <= in_mask;
+    bin_mask <= (in_mask < in_floor) ? in_floor : in_mask;
     bin_last <= in_last;
   end
 
