@@ -2,9 +2,18 @@ include = "signoff/nyeri_tse.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/syn/nyeri_tse.v"
+synth = "build/eco/syn/nyeri_tse.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
+
+# METAL-ONLY CHANGE
+# Release 1.2 is the base layout of run R05 with the mask floor made from
+# spare cells. The change routes its nets on V1 to M4 (M1 only as the ends
+# of V1 vias at cell pins), so every other layer is held.
+[frozen]
+start = "build/pnr/6_base.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
 
 [[mode]]
 name = "func"
@@ -169,6 +178,13 @@ build = "python3 tests/faults/stale_sdc_budget.py"
 command = "make check-sdc THREADS=4"
 says = "SDC FAIL"
 needs = ["build/pnr/6_final.odb", "build/pnr/6_final.ss.spef", "build/pnr/6_final.tt.spef", "build/pnr/6_final.ff.spef"]
+
+[[fault]]
+name = "base_cell_moved"
+build = "python3 tests/faults/move_base_cell.py"
+command = "make check-layers THREADS=4"
+says = "LAYERS FAIL"
+needs = ["build/pnr/6_base.gds", "build/pnr/6_final.gds"]
 
 # POWER FEED POINTS (written by scripts/power_sources.py)
 [power.sources]
