@@ -67,7 +67,8 @@
       "+test=port_reset",
       "+test=weights",
       "+test=clock_stop",
-      "+test=zeronorm"
+      "+test=zeronorm",
+      "+test=mask_floor"
     ]
   },
   "spec": "doc/specification.rst",

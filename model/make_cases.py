@@ -19,6 +19,7 @@ FRAME_SEEDS = {"workload": 101, "operate": 202, "zeronorm": 303}
 WEIGHT_SPREAD = 40.0                     # standard deviation in LSB
 SATURATION_LIMIT = 0.02                  # largest saturated fraction a shift may give
 COND_MASK = 0b100_0010_0010_0101         # E1, E3, E6, E10, E15
+FLOOR_ABOVE = 240                        # above every mask of the floor case's second frame
 
 # REGISTER ADDRESSES
 FEAT_SHIFT_ADDRESS = 0x0014
@@ -295,6 +296,38 @@ def print_statistics(case, recorder, feat_shift, shifts, kinds):
                  100 * np.mean(masks == 255), len(np.unique(masks))))
 
 
+def floor_lines(floors):
+    return ["%08x" % floor for floor in floors]
+
+
+def mask_lines(masks):
+    return ["%016x" % row for frame in masks for row in model.pack_rows(frame, 8, 8)]
+
+
+def run_floor_case(weights, feat_shift, shifts):
+    # The operate frames, the first with the floor at the median of its
+    # masks, the second with a floor above all of its masks, and the third
+    # after a reset of the compute domain, which returns the floor to 0.
+    _, operation = make_frames("operate")
+    probe = Recorder()
+    model.Engine(weights, feat_shift, COND_MASK, shifts, probe).operate_frame(operation[0])
+    among = int(np.median(probe.collect("mask")))
+    floors = [among, FLOOR_ABOVE, 0]
+
+    recorder = Recorder()
+    engine = model.Engine(weights, feat_shift, COND_MASK, shifts, recorder, floors[0])
+    south = [engine.operate_frame(operation[0])]
+    engine.mask_floor = floors[1]
+    south.append(engine.operate_frame(operation[1]))
+    engine = model.Engine(weights, feat_shift, COND_MASK, shifts, recorder, floors[2])
+    south.append(engine.operate_frame(operation[2]))
+
+    masks = recorder.collect("mask").reshape(-1, BINS)
+    assert np.any(masks[0] < among) and np.any(masks[0] > among), "floor: no mask on one side of the floor"
+    assert np.all(masks[1] < FLOOR_ABOVE), "floor: a mask at or above the high floor"
+    return engine, recorder, operation, south, floors, masks
+
+
 def check_case(case, engine, recorder, frames):
     assert len({tuple(frame) for frame in frames}) == len(frames), case + ": repeated frame"
     masks = recorder.collect("mask").reshape(-1, BINS)
@@ -342,6 +375,19 @@ def main():
         if engine.coef_valid:
             print("  S " + " ".join(str(v) for v in engine.coefficients[:CHANNELS]))
             print("  T " + " ".join(str(v) for v in engine.coefficients[CHANNELS:]))
+
+    engine, recorder, operation, south, floors, masks = run_floor_case(weights, feat_shift, shifts)
+    check_case("floor", engine, recorder, operation)
+    directory = arguments.output / "floor"
+    write_case(directory, engine, [], operation, south, feat_shift, shifts, weights)
+    write_lines(directory / "floors.hex", floor_lines(floors))
+    write_lines(directory / "expect_mask.hex", mask_lines(masks))
+    if arguments.debug:
+        write_debug(REPOSITORY / "build" / "model" / "floor", recorder)
+    print("\nfloor: MASK_FLOOR %s for the three frames" % ", ".join(str(floor) for floor in floors))
+    for index, frame in enumerate(masks):
+        print("  frame %d: masks %d to %d, %d below the floor" % (index, frame.min(), frame.max(),
+                                                              np.sum(frame < floors[index])))
 
 
 if __name__ == "__main__":

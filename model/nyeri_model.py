@@ -193,8 +193,9 @@ def mask_head(mac, state, shift):
     return sig(logit), logit, acc
 
 
-def apply_mask(real, imag, mask):
-    return sat(rne(real * mask, 8), 16), sat(rne(imag * mask, 8), 16)
+def apply_mask(real, imag, mask, floor=0):
+    applied = np.maximum(mask, floor)
+    return sat(rne(real * applied, 8), 16), sat(rne(imag * applied, 8), 16)
 
 
 def pool(encoded):
@@ -233,13 +234,15 @@ def coefficient_generator(mac, embedding, shift):
 class Engine:
     """State of one engine from reset, after the configuration writes."""
 
-    def __init__(self, weights, feat_shift, cond_mask, layer_shift, recorder=None):
+    def __init__(self, weights, feat_shift, cond_mask, layer_shift, recorder=None, mask_floor=0):
         assert 0 <= feat_shift <= 15 and 0 <= cond_mask < (1 << 15)
         assert len(layer_shift) == LAYER_SHIFTS and all(0 <= s <= 15 for s in layer_shift)
+        assert 0 <= mask_floor <= 255
         self.mac = MacArray(weights)
         self.feat_shift = feat_shift
         self.cond_mask = cond_mask
         self.layer_shift = list(layer_shift)
+        self.mask_floor = mask_floor             # MASK_FLOOR, written between frames
         self.recorder = recorder
 
         # enrollment
@@ -347,7 +350,7 @@ class Engine:
         self._record("mask_logit", logit, 8)
         self._record("mask", mask, 8)
 
-        south = pack_bins(*apply_mask(real, imag, mask))
+        south = pack_bins(*apply_mask(real, imag, mask, self.mask_floor))
         self._record("south", south, 32)
         return south
 
@@ -489,6 +492,12 @@ def self_check():
     reference = np.clip(np.round(np.array(sums, dtype=float) / norm * 128), -128, 127)
     assert np.max(np.abs(embedding - reference)) <= 1
     assert normalize([0] * BINS)[0] is None
+
+    # mask floor
+    real = np.array([1000, -1000, 32767, -32768])
+    mask = np.array([10, 200, 255, 0])
+    assert list(apply_mask(real, real, mask)[0]) == [39, -781, 32639, 0]
+    assert list(apply_mask(real, real, mask, 100)[0]) == [391, -781, 32639, -12800]
 
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ module nyeri_tse_tb;
   localparam logic [13:0] ADDR_IRQ_STATUS    = 14'h0013;
   localparam logic [13:0] ADDR_FEAT_SHIFT    = 14'h0014;
   localparam logic [13:0] ADDR_COND_MASK     = 14'h0015;
+  localparam logic [13:0] ADDR_MASK_FLOOR    = 14'h0016;
   localparam logic [13:0] ADDR_FRAMES_DONE   = 14'h0018;
   localparam logic [13:0] ADDR_ENROLL_FRAMES = 14'h0019;
   localparam logic [13:0] ADDR_ERR_SHORT     = 14'h001A;
@@ -1799,7 +1800,7 @@ module nyeri_tse_tb;
     feat_model = '0;
     cond_model = '0;
 
-    empty = '{14'h0002, 14'h0004, 14'h0008, 14'h000f, 14'h0016, 14'h0017, 14'h001f, 14'h0034, 14'h0040,
+    empty = '{14'h0002, 14'h0004, 14'h0008, 14'h000f, 14'h0017, 14'h001f, 14'h0034, 14'h0040,
               14'h0050, 14'h0090, 14'h0110, 14'h0210, 14'h0410, 14'h0810, 14'h0fff, 14'h1400, 14'h1810};
     foreach (empty[index]) begin
       reg_write(empty[index], 32'hffff_ffff);
@@ -2051,6 +2052,242 @@ module nyeri_tse_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // MASK FLOOR
+  logic [31:0] floor_list [$];              // MASK_FLOOR of each operation frame
+  logic [63:0] mask_rows [$];               // masks before the floor, as aux 1 rows 224 to 239
+  logic [31:0] floor_model = '0;
+
+  task automatic load_floor_case();
+    logic [255:0] values [$];
+    load_case("floor");
+    read_hex({case_root, "/floor/floors.hex"}, 8, values);
+    floor_list.delete();
+    foreach (values[index])
+      floor_list.push_back(values[index][31:0]);
+    read_hex({case_root, "/floor/expect_mask.hex"}, 16, values);
+    mask_rows.delete();
+    foreach (values[index])
+      mask_rows.push_back(values[index][63:0]);
+    if (floor_list.size() != operate_count || mask_rows.size() != 16 * operate_count)
+      fail("floor case: floors.hex or expect_mask.hex has the wrong length");
+  endtask
+
+  function automatic int case_mask(input int operation, input int bin);
+    return int'(mask_rows[16 * operation + bin / 8][8 * (bin % 8) +: 8]);
+  endfunction
+
+  task automatic write_floor(input logic [31:0] value);
+    reg_write(ADDR_MASK_FLOOR, value);
+    floor_model = value & 32'hff;
+  endtask
+
+  // The case's south bins against the floor rule, so that the model and the
+  // bench agree on it before the engine is compared with either.
+  task automatic check_floor_case(input int operation, output int below, output int above);
+    int          floor;
+    int          applied;
+    logic [31:0] expected;
+    floor = int'(floor_list[operation]);
+    below = 0;
+    above = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      applied = (case_mask(operation, bin) < floor) ? floor : case_mask(operation, bin);
+      below += (case_mask(operation, bin) < floor);
+      above += (case_mask(operation, bin) > floor);
+      expected = apply_mask(case_bin(operation, bin), applied);
+      if (south_bins[operation * BINS + bin] !== expected)
+        fail($sformatf("floor case, frame %0d bin %0d: expected %h, floor rule gives %h", operation, bin,
+                       south_bins[operation * BINS + bin], expected));
+    end
+  endtask
+
+  // The AUX window shows the masks of the mask head, before the floor.
+  task automatic check_masks(input int operation);
+    logic [63:0] row;
+    for (int index = 0; index < 16; index++) begin
+      read_aux_row(1, 224 + index, row);
+      if (row !== mask_rows[16 * operation + index])
+        fail($sformatf("mask row %0d of frame %0d: %h, expected %h", index, operation, row,
+                       mask_rows[16 * operation + index]));
+    end
+  endtask
+
+  // Request rising in the same ctrl_clk cycle as the end of the control reset.
+  task automatic control_reset_floor_access(input bit write, input logic [31:0] data, output logic [31:0] rdata);
+    control_reset_assert();
+    wait_ctrl(2);
+    reg_lock = 1'b1;
+    @(negedge ctrl_clk);
+    ctrl_rst_n = 1'b1;
+    irq_settle = IRQ_SETTLE;
+    reg_we = write;
+    reg_addr = ADDR_MASK_FLOOR;
+    reg_wdata = data;
+    access_write = write;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    rdata = reg_rdata;
+    reg_lower();
+    wait_ack(1'b0);
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic test_mask_floor();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] patterns [6];
+    logic [13:0] neighbours [4];
+    logic [31:0] expected [BINS];
+    int          below;
+    int          above;
+    int          served;
+    watchdog_ns = 1.5e6;
+    load_floor_case();
+    start_bench();
+
+    // reset value and read-back
+    reg_expect(ADDR_MASK_FLOOR, 32'h0, "MASK_FLOOR after reset");
+    patterns = '{32'hffff_ffff, 32'h0000_0001, 32'ha5a5_a5a5, 32'h5a5a_5a80, 32'h0000_0100, 32'h0000_00c3};
+    foreach (patterns[index]) begin
+      write_floor(patterns[index]);
+      reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR read back");
+    end
+    neighbours = '{14'h0006, 14'h0017, 14'h0036, 14'h0116};
+    foreach (neighbours[index]) begin
+      reg_write(neighbours[index], 32'hffff_ffff);
+      reg_expect(neighbours[index], 32'h0, "unused address beside MASK_FLOOR");
+    end
+    reg_write(ADDR_COND_MASK, 32'hffff_ffff);
+    reg_write(ADDR_FEAT_SHIFT, 32'hffff_ffff);
+    reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR after writes to its neighbours");
+    write_floor(32'h0);
+    reg_expect(ADDR_COND_MASK, 32'h7fff, "COND_MASK after a MASK_FLOOR write");
+    reg_expect(ADDR_FEAT_SHIFT, 32'hf, "FEAT_SHIFT after a MASK_FLOOR write");
+    reg_write(ADDR_COND_MASK, 32'h0);
+    reg_write(ADDR_FEAT_SHIFT, 32'h0);
+
+    // first cycle after the control reset, idle
+    control_reset_floor_access(1'b1, 32'hffff_ff3c, data);
+    floor_model = 32'h3c;
+    control_reset_floor_access(1'b0, 32'h0, data);
+    if (data !== floor_model)
+      fail($sformatf("MASK_FLOOR read in the first cycle after the control reset: %h, expected %h", data,
+                     floor_model));
+    reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR written in the first cycle after the control reset");
+    check_counters("accesses after the control resets");
+
+    load_image(USED_ROWS);
+    write_config();
+    write_ctrl(MODE_OPERATE | IRQ_FRAME_EN | IRQ_ERROR_EN);
+    arm();
+
+    // floor among the masks
+    write_floor(floor_list[0]);
+    check_floor_case(0, below, above);
+    if (below == 0 || above == 0)
+      fail($sformatf("floor case, frame 0: %0d masks below and %0d above the floor", below, above));
+    run_operation_frame(0, 0, 1'b1);
+    reg_write(ADDR_IRQ_STATUS, IRQ_FRAME);
+    check_masks(0);
+    reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR after a frame");
+
+    // floor above every mask, with writes refused in the receive, the
+    // computation and the south output
+    write_floor(floor_list[1]);
+    check_floor_case(1, below, above);
+    if (below != BINS)
+      fail($sformatf("floor case, frame 1: %0d masks below the floor", below));
+    for (int bin = 0; bin < BINS; bin++)
+      expected[bin] = apply_mask(case_bin(1, bin), int'(floor_model));
+    expect_frame(expected);
+    push_case_frame(1, TAG_OUTPUT);
+    west_wait_items(8);
+    refused_write(ADDR_MASK_FLOOR, 32'h0);
+    reg_expect(ADDR_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS.error after a refused MASK_FLOOR write", IRQ_ERROR);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ERROR);
+    west_drain();
+    wait_cycles(1000);
+    refused_write(ADDR_MASK_FLOOR, 32'h7f);
+    reg_expect(ADDR_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS.error after a refused MASK_FLOOR write", IRQ_ERROR);
+    irq_hold();
+    control_reset_floor_access(1'b1, 32'h11, data);
+    err_busy_model = count_up(err_busy_model);
+    irq_event(IRQ_ERROR);
+    irq_release();
+    reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR read while busy");
+    check_counters("refused MASK_FLOOR writes");
+    ready_budget = BINS / 2;
+    ready_mode = READY_UNTIL;
+    while (frame_transfers != BINS / 2 || south_valid !== 1'b1)
+      @(clk_sample);
+    refused_write(ADDR_MASK_FLOOR, 32'h0);
+    reg_expect(ADDR_MASK_FLOOR, floor_model, "MASK_FLOOR read in the south output");
+    ready_mode = READY_HIGH;
+    wait_south_done(DEADLINE_CYCLES);
+    frames_done_model++;
+    wait_idle();
+    check_counters("after the frame with refused writes");
+    check_irq_status("after the frame with refused writes");
+    reg_write(ADDR_IRQ_STATUS, IRQ_FRAME | IRQ_ERROR);
+    check_masks(1);
+
+    // compute reset in the computation of a frame, then a read at once
+    write_floor(32'h99);
+    push_case_frame(2, TAG_NONE);
+    west_drain();
+    wait_cycles(20000);
+    check_status(ST_BUSY, ST_BUSY | ST_RECEIVING, "computing");
+    @(negedge clk);
+    #0.3;
+    compute_reset_assert();
+    wait_cycles(20);
+    compute_reset_release();
+    reg_read(ADDR_MASK_FLOOR, data);
+    if (data !== 32'h0)
+      fail($sformatf("MASK_FLOOR read in the first cycle after the compute reset: %h", data));
+    floor_model = '0;
+    wait_compute_up();
+    reg_read(ADDR_PORT_STATUS, data);
+    if (data[1])
+      clear_noresp();
+    reg_expect(ADDR_MASK_FLOOR, 32'h0, "MASK_FLOOR after a compute reset in a frame");
+    check_reset_values("after a compute reset in a frame");
+
+    // the next frame from reset, floor 0
+    write_config();
+    write_ctrl(MODE_OPERATE | IRQ_FRAME_EN | IRQ_ERROR_EN);
+    arm();
+    check_floor_case(2, below, above);
+    if (floor_list[2] !== 32'h0)
+      fail("floor case, frame 2: floor not 0");
+    run_operation_frame(2, 2, 1'b1);
+    check_masks(2);
+
+    // a write in the first cycle after the compute reset is performed, or
+    // refused with noresp
+    served = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_cycles(offset);
+      @(negedge clk);
+      compute_reset_assert();
+      wait_cycles(8);
+      compute_reset_release();
+      reg_write(ADDR_MASK_FLOOR, 32'h5c + offset);
+      wait_compute_up();
+      reg_read(ADDR_MASK_FLOOR, value);
+      reg_read(ADDR_PORT_STATUS, data);
+      if (!((value == 32'h5c + offset && data[1] == 1'b0) || (value == 32'h0 && data[1] == 1'b1)))
+        fail($sformatf("MASK_FLOOR write after the compute reset: MASK_FLOOR %h, PORT_STATUS %h", value, data));
+      served += (data[1] == 1'b0);
+      if (data[1])
+        clear_noresp();
+    end
+    note($sformatf("MASK_FLOOR writes in the first cycle after the compute reset: %0d of 6 performed", served));
+    check_counters("end");
+    check_irq_status("end");
+  endtask
+
+  // ---------------------------------------------------------------------
   // LONG ENROLLMENT
   // This run is not one of the design's bench runs, so make bench leaves it
   // out, and sign-off runs it as an extra bench of its own: its 8.2 M cycles
@@ -2170,6 +2407,7 @@ module nyeri_tse_tb;
       "weights":       test_weights();
       "clock_stop":    test_clock_stop();
       "zeronorm":      test_zeronorm();
+      "mask_floor":    test_mask_floor();
       "long_enroll":   test_long_enroll();
       default:         fail({"unknown test ", test_name});
     endcase
