@@ -531,8 +531,10 @@ $(OWN)/abutment.pass: $(OWN)/abutment.sha
 
 # BASE LAYERS AND ABSTRACT
 # The changed layout's GDS equals the base's on every layer that the ECO
-# leaves alone, by a layer XOR, and its abstract equals the base's.
-ECO_LAYERS = V1 M2 V2 M3 V3 M4
+# leaves alone, by a layer XOR, and its abstract equals the base's. The
+# changed nets are routed whole again on M2 to M4, so their old wires on
+# V4 to M7 go as well: the ECO changes V1 to M7 and holds M1 and the base.
+ECO_LAYERS = V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 BASE_VIEWS = $(BASE)/views
 BASE_LEF = $(BASE_VIEWS)/$(TOP).lef
 
@@ -564,10 +566,9 @@ $(BASE_LEF): $(BASE_VIEWS)/$(TOP)_ss.lib
 	@test -s $@ || { echo "$@ was not written" >&2; exit 1; }
 
 check-lef:
-	@cmp -s $(BASE_LEF) $(VIEW_LEF) || { diff $(BASE_LEF) $(VIEW_LEF) | head -20; echo "LEF FAIL the abstract differs from the base's"; exit 1; }
-	@echo "LEF PASS the abstract equals the base's"
+	@$(PYTHON) scripts/lef_compare.py $(BASE_LEF) $(VIEW_LEF)
 
-$(OWN)/lef.pass: $(BASE_LEF) $(VIEW_LEF)
+$(OWN)/lef.pass: $(BASE_LEF) $(VIEW_LEF) scripts/lef_compare.py
 	@rm -f $@
 	@$(MAKE) --no-print-directory check-lef > $(OWN)/lef.log 2>&1 || { cat $(OWN)/lef.log; exit 1; }
 	@cp $(OWN)/lef.log $@
@@ -788,7 +789,7 @@ HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha --fresh $(ECO_SYN)/$(T
 	  --fresh $(VIEWS)/$(TOP)_shift_$(corner).lib $(VIEWS)/shift_$(corner).sha) \
 	$(foreach run,$(HANDOFF_SDC_RUNS),--fresh $(VIEWS)/$(TOP)_$(run).sdc $(VIEWS)/sdc_$(run).sha)
 
-handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
+handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(ECO_SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
 	$(OWN)/views.pass $(OWN)/sdc.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)

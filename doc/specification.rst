@@ -909,10 +909,12 @@ place, fill included:
    nets it changes by query, and connects spare cells only. No cell is
    added, removed or moved. Logic that the change replaces stays in place
    with its inputs tied and its outputs open.
-#. Only the changed nets are routed. Every other wire is held, and the
-   layers that the change needs are named in its run record. An own check
-   compares the changed GDS with the base's on every base layer and every
-   held metal and via layer.
+#. Only the changed nets are routed, on M2 to M4. Every other net keeps
+   its wiring as a fixed obstacle during the routing and is spliced back
+   unchanged. A changed net is routed whole, so a long one also loses its
+   old wires on V4 to M7: the change touches V1 to M7, and M1 and every
+   base layer stay as they are. An own check compares the changed GDS with
+   the base's on all of those layers by a layer XOR.
 #. The changed layout has a sign-off configuration of its own, with the
    same limits and a frozen table that names the base database as its
    start.

@@ -8,12 +8,13 @@ gds = "build/pnr/6_final.gds"
 
 # METAL-ONLY CHANGE
 # Release 1.2 is the base layout of run R05 with the mask floor made from
-# spare cells. The change routes its nets on V1 to M4 (M1 only as the ends
-# of V1 vias at cell pins), so every other layer is held.
+# spare cells. Every net whose pins change is routed whole again on M2 to
+# M4 (M1 only as the ends of V1 vias at cell pins), and the old wires of the
+# long ones among them leave V4 to M7, so M1 is the metal layer held.
 [frozen]
 start = "build/pnr/6_base.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["M1"]
 
 [[mode]]
 name = "func"
