@@ -394,20 +394,23 @@ check-floorplan:
 $(OWN)/clock.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) scripts/clock_report.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
 
+# A miss that signoff/pending lists under clock_insertion is printed as
+# pending and does not fail the check; any other miss does.
 check-clock:
 	@mkdir -p $(OWN)
-	IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
-		$(call place_and_route,scripts/clock_report.tcl,$(OWN)/clock.log) > /dev/null || { grep "^CLOCK" $(OWN)/clock.log; exit 1; }
-	@grep "^CLOCK" $(OWN)/clock.log
+	@IN_DB=$(PNR)/6_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
+		$(call place_and_route,scripts/clock_report.tcl,$(OWN)/clock.log) > /dev/null; \
+	grep "^CLOCK" $(OWN)/clock.log; \
+	if grep -q "^CLOCK PASS" $(OWN)/clock.log; then exit 0; fi; \
+	grep -q "^CLOCK FAIL insertion" $(OWN)/clock.log && grep -q "^clock_insertion " signoff/pending \
+	  && ! grep "^CLOCK FAIL" $(OWN)/clock.log | grep -qv "insertion\|FAIL ([0-9]*)$$" \
+	  && { grep "^clock_insertion " signoff/pending | sed 's/^/CLOCK PENDING /'; exit 0; }; exit 1
 
-# A miss that signoff/pending lists under clock_insertion is printed and
-# does not stop the build; any other miss does.
 $(OWN)/clock.pass: $(OWN)/clock.sha
 	@rm -f $@
-	@if $(MAKE) --no-print-directory check-clock; then grep "^CLOCK PASS" $(OWN)/clock.log > $@; \
-	elif grep -q "^clock_insertion " signoff/pending && ! grep "^CLOCK FAIL" $(OWN)/clock.log | grep -qv "insertion\|FAIL ([0-9]*)$$"; then \
-	  grep "^clock_insertion " signoff/pending | sed 's/^/CLOCK PENDING /' | tee $@; \
-	else exit 1; fi
+	@$(MAKE) --no-print-directory check-clock > $(OWN)/clock.out || { cat $(OWN)/clock.out; exit 1; }
+	@cat $(OWN)/clock.out
+	@grep "^CLOCK PASS\|^CLOCK PENDING" $(OWN)/clock.out > $@
 
 $(OWN)/vt.sha: $(PNR)/6_final.odb FORCE
 	$(call stamp,$@,$(PNR)/6_final.def scripts/vt_share.py,)
@@ -533,7 +536,8 @@ $(OWN)/abutment.pass: $(OWN)/abutment.sha
 # The changed layout's GDS equals the base's on every layer that the ECO
 # leaves alone, by a layer XOR, and its abstract equals the base's. The
 # changed nets are routed whole again on M2 to M4, so their old wires on
-# V4 to M7 go as well: the ECO changes V1 to M7 and holds M1 and the base.
+# V4 to M7 go as well. Their new V1 vias land inside the cells' M1 pins, so
+# M1's shapes stay and the XOR holds it with the base layers.
 ECO_LAYERS = V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 BASE_VIEWS = $(BASE)/views
 BASE_LEF = $(BASE_VIEWS)/$(TOP).lef

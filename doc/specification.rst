@@ -912,9 +912,12 @@ place, fill included:
 #. Only the changed nets are routed, on M2 to M4. Every other net keeps
    its wiring as a fixed obstacle during the routing and is spliced back
    unchanged. A changed net is routed whole, so a long one also loses its
-   old wires on V4 to M7: the change touches V1 to M7, and M1 and every
-   base layer stay as they are. An own check compares the changed GDS with
-   the base's on all of those layers by a layer XOR.
+   old wires on V4 to M7: the change touches V1 to M7, and its new V1 vias
+   land inside the cells' M1 pins, which sign-off's frozen check counts as
+   M1 changes. The shapes of M1 and of every base layer stay as they are,
+   and an own check compares the changed GDS with the base's on all of
+   those layers by a layer XOR. The frozen table holds the layers above
+   M7, which carry no wire of the block.
 #. The changed layout has a sign-off configuration of its own, with the
    same limits and a frozen table that names the base database as its
    start.

@@ -9,12 +9,12 @@ gds = "build/pnr/6_final.gds"
 # METAL-ONLY CHANGE
 # Release 1.2 is the base layout of run R05 with the mask floor made from
 # spare cells. Every net whose pins change is routed whole again on M2 to
-# M4 (M1 only as the ends of V1 vias at cell pins), and the old wires of the
-# long ones among them leave V4 to M7, so M1 is the metal layer held.
+# M4, with new V1 vias onto the M1 pins, and the old wires of the long ones
+# among them leave V4 to M7. The layers above M7 carry no wire of the block.
 [frozen]
 start = "build/pnr/6_base.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
