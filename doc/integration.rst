@@ -8,13 +8,12 @@ from west to east, and the east pins of each copy land on the west pins of
 the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
-These notes give what the chip must provide around the block. Every figure
-is from the layout of release 1.1, routed and signed off in run R04
-(records in ``runs/``), or from the build outputs of that layout, named
-where they are used. Release 1.1 changed the clock tree below the taps
-(each SRAM has its own gate), the cells' threshold flavours and sizes
-(leakage recovery) and the power between frames; the outline, the pins and
-the port budgets are those of release 1.0.
+These notes give what the chip must provide around the block. Figures
+named R06 are from release 1.2's layout, and R04 ones from release 1.1's
+(records in ``runs/``). Release 1.2 is the base layout of run R05, which
+carries 1,040 spare cells, with the mask floor (MASK_FLOOR) made from them
+in the metal layers alone (run R06). The outline, the pins, the port
+budgets and every other function are those of release 1.0.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
@@ -140,8 +139,11 @@ figure holds the chip's part of the tree.
      - 194.7, 45.8
 
 The views are the functional Liberty files of the hand-off, and the clock
-report is the project's own clock check (SS: 347.8 ps insertion, 57.1 ps
-skew against 350 ps and 80 ps). The latest arrival is a MAC group
+report is the project's own clock check (R04, SS: 347.8 ps insertion,
+57.1 ps skew against 350 ps and 80 ps). On release 1.2's layout, read from
+its DEF as sign-off reads it, the check gives 351.5 ps of insertion and
+50.5 ps of skew at SS (283.7 and 46.5 ps at TT, 249.2 and 44.7 ps at FF):
+the insertion is 1.5 ps over the target and stands as pending (R06 record). The latest arrival is a MAC group
 register's; the SRAM clock pins arrive within the registers' spread.
 
 Every copy has the same tree, so the copies' registers are balanced when the
@@ -219,7 +221,12 @@ compute domain take a few ``ctrl_clk`` cycles more than those to the port's
 own registers. The block allows 2,250 ps outside it for each input and each
 output, counted from the mean clock arrival at its registers. The interface
 document gives the handshake, the register map and the refusals (sections
-Register port and Register map).
+Register port and Register map). Release 1.2 adds MASK_FLOOR at 0x0016
+(bits 7:0, reset 0 with the compute domain, refused while the engine is
+busy): every mask of an operation frame is raised to at least the floor
+before the mask applier uses it, and at 0 the south stream is release
+1.1's. Software should write the floor between frames, and repeat a write
+that PORT_STATUS reports as not served after a compute reset.
 
 Latency
 -------
@@ -389,6 +396,65 @@ holds four, two and two of them, so 15 mW of each copy's workload figure is
 estimated. A row of four copies draws about 124 mW in the workload as
 sign-off counts it, and about 19 mW on average at the frame rate with the
 estimates counted only while selected.
+
+Spare cells
+-----------
+
+Release 1.2's base layers carry 52 clusters of 20 RVT spare cells, so that
+a later change of function can be made in the metal layers alone (the
+specification, section Spare cells). After the mask floor, 942 of the
+1,040 are free (R06, ``scripts/spare_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit beside the clusters
+     - clusters
+     - spares
+     - in use
+   * - conditioning array
+     - 9
+     - 180
+     - 0
+   * - sequencer and input stage
+     - 8
+     - 160
+     - 8
+   * - MAC groups 0 to 3
+     - 3 each
+     - 60 each
+     - 1, 1, 0, 0
+   * - embedding unit
+     - 3
+     - 60
+     - 1
+   * - register port and control registers
+     - 10
+     - 200
+     - 31
+   * - gate unit
+     - 2
+     - 40
+     - 0
+   * - mask applier
+     - 8
+     - 160
+     - 56
+
+By type, the free spares are 96 DFFHQNx1, 93 INVx1, 33 BUFx2, 88 NAND2x1,
+96 NOR2x1, 46 AND2x2, 51 OR2x2, 51 AO21x1, 88 AO22x1, 52 OAI22x1, 45
+MAJx2, 48 AND4x1 and 51 NOR3x1, with two TIELOx1 in every cluster. The
+spares leak 1.3 uW at SS.
+
+A later change follows release 1.2's steps: synthesize the new RTL, tap
+the nets it needs by function (``scripts/eco_nets.py`` proves each one),
+connect the nearest free spares by a script on the routed database
+(``flow/metal_eco.tcl`` shows the form), route the changed nets with every
+other net held, and hold the GDS to the base on every untouched layer. A
+register made from the spare flops runs on the ungated clock and is not
+scanned. The register port's logic was left out of the leakage recovery
+and keeps 24 to 128 ps of setup after the floor; logic elsewhere kept as
+little as 15 ps, so a change there may need a new base.
 
 Hand-off files
 --------------

@@ -100,3 +100,23 @@ named in their record.
      - 0
      - 45,389 die (56.4% by cell and macro area)
      - ``r04_release_1_1.rst``
+   * - R05
+     - 0c8b8a7, base of release 1.2 (spare cells, ECO sessions of one corner, headroom)
+     - GDS, whole sign-off
+     - +9.2 (SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r05_spare_base.rst``
+   * - R06
+     - release 1.2, mask floor by a metal-only ECO on R05
+     - GDS, whole sign-off and release
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - 45,389 die
+     - ``r06_mask_floor_eco.rst``

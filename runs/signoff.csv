@@ -7,11 +7,11 @@ nyeri_tse,core_area_um2,44435.6
 nyeri_tse,die_area_um2,45388.9
 nyeri_tse,excepted_endpoints,178
 nyeri_tse,exceptions,9
-nyeri_tse,hold_slack_ns,0.006609
+nyeri_tse,hold_slack_ns,0.007541
 nyeri_tse,max_delays_ns,0.943
 nyeri_tse,period_ns,0.943
-nyeri_tse,power_mw,31.2535
-nyeri_tse,setup_slack_ns,0.009186
-nyeri_tse,synth_cells,53236
-nyeri_tse,timed_endpoints,62852
-nyeri_tse,wire_length_um,499987
+nyeri_tse,power_mw,31.2578
+nyeri_tse,setup_slack_ns,0.009187
+nyeri_tse,synth_cells,53384
+nyeri_tse,timed_endpoints,62868
+nyeri_tse,wire_length_um,503219
