@@ -15,6 +15,13 @@ ROUTER_VERSION = $(shell laypnr --version)
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = laypnr -exit -no_splash -threads $(THREADS) -log $2 $1
 
+# EXTRACTION
+# The router's own extractor reads the routed wires differently from the
+# sign-off extraction (tools/README.rst), so every timing read after routing
+# takes its parasitics from the open OpenROAD build, which sign-off runs.
+EXTRACTOR_VERSION = $(shell openroad -version)
+EXTRACTOR = openroad -exit -no_splash -threads 1
+
 # EQUIVALENCE
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 EQUIVALENCE_FILES = tools/eqcheck_job.yaml tools/drop_ports.py
