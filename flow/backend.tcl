@@ -97,3 +97,41 @@ proc timing_figures {prefix label} {
 proc worst_slacks {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# ROUTED PARASITICS
+# Timing on routed wires takes the parasitics of the sign-off extraction:
+# the layout goes out as DEF, the extractor of the open build reads it in a
+# process of its own with flow/extract.tcl, and every scene reads the file.
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc extract_routed {stem} {
+  global flow_dir
+
+  write_def $stem.extract.def
+  file delete -force $stem.spef
+  exec env IN_DEF=$stem.extract.def OUT=$stem.spef {*}[env_value EXTRACTOR] -log $stem.extract.log \
+    [file join $flow_dir extract.tcl] >& /dev/null
+  if {![file readable $stem.spef]} { error "the extraction wrote no $stem.spef (see $stem.extract.log)" }
+  file delete -force $stem.extract.def
+  read_routed_parasitics $stem.spef
+  return $stem.spef
+}
+
+proc read_routed_parasitics {spef} {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    read_spef -corner $scene $spef
+  }
+}
+
+# The port budgets' clock reference is picked when the constraints are
+# read, on the parasitics of that moment. After the wires change, a session
+# extracts them and reads its constraints again, as sign-off would; the
+# reference picked on the old wires read input paths 2.6 ps kinder in R07.
+proc refresh_routed_timing {stem} {
+  global sdc_func sdc_shift
+
+  set spef [extract_routed $stem]
+  read_sdc -mode func $sdc_func
+  read_sdc -mode shift $sdc_shift
+  read_routed_parasitics $spef
+}

@@ -28,9 +28,8 @@ read_db $in_db
 set block [ord::get_db_block]
 
 # The wires are extracted ahead of the constraints, whose clock reference
-# is picked on them, and again after the port loads.
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+# is picked on them, and read again after the port loads.
+set spef [extract_routed $report_stem.routed]
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
@@ -39,15 +38,20 @@ set_estimate_rc
 bar_dont_use
 
 # TIMING ON THE ROUTED WIRES
-extract_parasitics -ext_model_file $rules -for_timing
+read_routed_parasitics $spef
 timing_figures ECO "routed"
 lassign [worst_slacks] setup hold
 puts [format "ECO routed at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner_tag $setup $hold]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "ECO routed at $corner_tag: $slew_misses slew and $cap_misses capacitance misses"
-# Hold is repaired up to the floor that the leakage recovery keeps: its
-# guard band and the allowance for the router's timer against sign-off.
+# Setup and hold are repaired up to the floors that the leakage recovery
+# keeps: its guard bands and the allowances for the flow's timing against
+# sign-off. Setup gets headroom on top, since the repair judges its own
+# changes on estimated wires, and the hold session behind it and the swaps
+# around a path can take a few tenths of a ps from paths that the recovery
+# has no cell on.
+set setup_margin [expr {$recover_setup_guard + $recover_setup_allowance + $eco_setup_headroom}]
 set hold_margin [expr {$recover_hold_guard + $recover_hold_allowance}]
 
 # CELL CHANGES
@@ -71,7 +75,7 @@ proc write_changes {path in_db before after} {
   close $handle
 }
 
-if {$setup >= 0 && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO nothing to repair"
   write_changes $changes_file $in_db {} {}
   write_stage $out
@@ -122,7 +126,7 @@ foreach inst [$block getInsts] {
 # repaired again behind it.
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 foreach inst $spares_held {
   $inst setDoNotTouch 0
 }
@@ -176,7 +180,7 @@ detailed_route -output_drc $report_stem.drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "ECO detailed route left $violations violations"
 
-extract_parasitics -ext_model_file $rules -for_timing
+refresh_routed_timing $report_stem.after
 timing_figures ECO "after the ECO"
 lassign [worst_slacks] setup hold
 puts [format "ECO after the ECO at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner_tag $setup $hold]

@@ -53,20 +53,18 @@ puts "FINISH netlist $stem.v without [llength [lsort -unique $physical]] physica
 # The kit's extraction rules hold one model, so every corner's file has the
 # same wires. Each corner gets its own file all the same, so that a timing
 # session reads one file per corner whatever the kit.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [extract_routed $stem]
 foreach scene {ss tt ff} {
-  write_spef $stem.$scene.spef
+  file copy -force $spef $stem.$scene.spef
 }
+file delete $spef
 
 # FINAL TIMING
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
 add_mode_scenes shift
-foreach scene [lmap scene [sta::scenes] {$scene name}] {
-  regexp {^[a-z]+} $scene corner
-  read_spef -corner $scene $stem.$corner.spef
-}
+read_routed_parasitics $stem.ss.spef
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts "FINISH scene $scene"
   report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1

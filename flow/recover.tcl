@@ -27,15 +27,14 @@ set db [ord::get_db]
 # reference of the port budgets, and that pick moves with the parasitics, so
 # the wires are extracted ahead of the constraints, as sign-off does, and
 # again after the port loads.
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+set spef [extract_routed $report_stem.routed]
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
 add_mode_scenes shift
 set_estimate_rc
 bar_dont_use
-extract_parasitics -ext_model_file $rules -for_timing
+read_routed_parasitics $spef
 
 # CLOCK NETWORK
 # Buffers and gates from each clock port down to the registers keep their
@@ -637,7 +636,7 @@ if {$phase eq "route"} {
       set routed_once 1
       puts "RECOVER round $round: [dict size $touched] nets routed again, $violations violations"
     }
-    extract_parasitics -ext_model_file $rules -for_timing
+    refresh_routed_timing $report_stem.round$round
     lassign [worst_slacks] setup hold
     set slew_misses [sta::max_slew_violation_count]
     puts [format "RECOVER round %d: worst setup slack %.1f ps, %d slew misses" $round $setup $slew_misses]
@@ -759,22 +758,30 @@ if {$phase eq "check_hold"} {
 if {$phase eq "check"} {
   # SLVT REPORT
   # Every SLVT cell of the result, one a line, with its reason: the hold
-  # phase's record, or the repair's list of the cells that it added or
-  # changed. A cell without a reason fails the stage.
-  set handle [open [file rootname $in_db].changes]
-  set repair_input ""
+  # phase's record, or the lists of the cells that the repair sessions after
+  # it added or changed, read back from the last one. A cell without a
+  # reason fails the stage.
   set repaired [dict create]
-  foreach line [split [read $handle] \n] {
-    lassign [split [regsub -all { +} [string trim $line] " "] " "] kind name from to
-    if {$kind eq "input"} { set repair_input $name }
-    if {$kind eq "added"} { dict set repaired $name [list "added by the timing repair at FF" ""] }
-    if {$kind eq "changed" && ![is_slvt $from]} {
-      dict set repaired $name [list "changed to SLVT by the timing repair at FF" "from $from"]
+  set stage [file rootname $in_db]
+  while {![file exists $stage.slvt]} {
+    if {![file exists $stage.changes]} { error "neither $stage.slvt nor $stage.changes exists" }
+    set handle [open $stage.changes]
+    set repair_input ""
+    set session [file tail $stage]
+    foreach line [split [read $handle] \n] {
+      lassign [split [regsub -all { +} [string trim $line] " "] " "] kind name from to
+      if {$kind eq "input"} { set repair_input $name }
+      if {[dict exists $repaired $name]} { continue }
+      if {$kind eq "added"} { dict set repaired $name [list "added by the timing repair" "in $session"] }
+      if {$kind eq "changed" && ![is_slvt $from]} {
+        dict set repaired $name [list "changed to SLVT by the timing repair" "from $from in $session"]
+      }
     }
+    close $handle
+    if {$repair_input eq ""} { error "$stage.changes names no input database" }
+    set stage [file rootname $repair_input]
   }
-  close $handle
-  if {$repair_input eq ""} { error "[file rootname $in_db].changes names no input database" }
-  set recorded [read_refusals [file rootname $repair_input].slvt]
+  set recorded [read_refusals $stage.slvt]
 
   set counts [dict create]
   set rows {}

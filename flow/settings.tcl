@@ -57,6 +57,10 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_top_layer M7
 
+# EXTRACTION
+# The kit's via resistances (its RC script gives them in kilohms)
+set extract_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # PLACEMENT
 set place_density 0.60
 set place_port_band {12.0 12.0}            ;# depth from the edge, reach beyond the pins
@@ -104,11 +108,12 @@ set spare_blockage_margin 3.0              ;# um between a cluster and a blockag
 set spare_pitch {2.16 0.27}                ;# kit grid before legalization
 
 # LEAKAGE RECOVERY
-# Guard bands in ps, derived in the release 1.1 run record.
+# Guard bands in ps, derived in the specification (Leakage recovery).
 set recover_setup_guard 10.0               ;# kept at sign-off
 set recover_hold_guard 5.0                 ;# kept at sign-off
-set recover_setup_allowance 5.0            ;# the router's timer reads up to this much above sign-off
-set recover_hold_allowance 2.0             ;# the same for hold
+set recover_setup_allowance 1.0            ;# the flow's timing against sign-off's, same parasitics
+set recover_hold_allowance 1.0
+set eco_setup_headroom 4.0                 ;# the timing ECO's setup target above the recovery's floor
 set recover_resize_headroom 20.0           ;# setup slack a cell needs before it is downsized
 set recover_resize_allowance 20.0          ;# kept above the guard band until routed again
 set recover_resize_saving 2.0              ;# least leakage saved by a smaller cell, nW at SS
