@@ -64,46 +64,16 @@ rtl-check:
 	done
 	$(call lint,$(RTL_FILES))
 
-# BASE RTL
-# rtl/ holds release 1.2. The base layers carry release 1.1's function and
-# the spare cells, so the layout is built from a copy of rtl/ with the change
-# in eco/ taken back, and the change comes in by the metal-only ECO below.
-ECO_PATCH = eco/mask_floor.patch
-BASE = $(BUILD)/base
-BASE_RTL_FILES = $(addprefix $(BASE)/,$(RTL_FILES))
-
-$(BASE)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(ECO_PATCH),)
-
-$(BASE)/rtl.done: $(BASE)/inputs.sha
-	rm -rf $(BASE)/rtl $@
-	cp -r rtl $(BASE)/
-	patch --reverse --silent --no-backup-if-mismatch -p1 -d $(BASE) < $(ECO_PATCH)
-	touch $@
-
-$(BASE_RTL_FILES): $(BASE)/rtl.done ;
-
 # SYNTHESIS
-# The base for the layout, and the changed RTL for the ECO's equivalence.
-$(SYN)/inputs.sha: $(BASE)/rtl.done FORCE
-	$(call stamp,$@,$(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
+$(SYN)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
 
 $(SYN)/$(TOP).v: $(SYN)/inputs.sha
 	rm -rf $(SYN)/stages
-	$(call synthesize,$(SYN),$(SDC_FUNC),$(BASE_RTL_FILES)) > $(SYN)/synth.log 2>&1 || { tail -20 $(SYN)/synth.log; exit 1; }
+	$(call synthesize,$(SYN),$(SDC_FUNC),$(RTL_FILES)) > $(SYN)/synth.log 2>&1 || { tail -20 $(SYN)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYN)/synth.log
 
-ECO_SYN = $(BUILD)/eco/syn
-
-$(ECO_SYN)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
-
-$(ECO_SYN)/$(TOP).v: $(ECO_SYN)/inputs.sha
-	rm -rf $(ECO_SYN)/stages
-	$(call synthesize,$(ECO_SYN),$(SDC_FUNC),$(RTL_FILES)) > $(ECO_SYN)/synth.log 2>&1 || { tail -20 $(ECO_SYN)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(ECO_SYN)/synth.log
-
-synth: $(SYN)/$(TOP).v $(ECO_SYN)/$(TOP).v
+synth: $(SYN)/$(TOP).v
 
 # LAYOUT
 # $(call layout_stage,SCRIPT,INPUT_DB): every stage script reads the same
@@ -111,14 +81,14 @@ synth: $(SYN)/$(TOP).v $(ECO_SYN)/$(TOP).v
 define layout_stage
 	@mkdir -p $(PNR)
 	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$2 OUT=$@ \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) EXTRACTOR="$(EXTRACTOR)" \
 		$(call place_and_route,$1,$(basename $@).log) > /dev/null || { tail -20 $(basename $@).log; exit 1; }
 endef
 
 # $(call recover_phase,PHASE,INPUT_DB,OUTPUT_DB)
 define recover_phase
 	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$2 OUT=$3 RECOVER_PHASE=$1 \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) EXTRACTOR="$(EXTRACTOR)" \
 		$(call place_and_route,flow/recover.tcl,$(basename $3).log) > /dev/null || { tail -20 $(basename $3).log; exit 1; }
 endef
 
@@ -141,7 +111,7 @@ $(PNR)/3_place.odb: $(PNR)/3_place.sha
 	$(call layout_stage,flow/place.tcl,$(PNR)/2_2_pdn.odb)
 
 # Stages after placement time several corners and both modes.
-BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT)
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/extract.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(PNR)/4_cts.sha: $(PNR)/3_place.odb FORCE
 	$(call stamp,$@,$(PNR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
@@ -156,13 +126,13 @@ $(PNR)/5_route.odb: $(PNR)/5_route.sha
 	$(call layout_stage,flow/route.tcl,$(PNR)/4_cts.odb)
 
 $(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
-	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
 
 # $(call eco_session,CORNER,INPUT_DB,OUTPUT_DB): the timing ECO with one
 # corner loaded, as in {ff FF}
 define eco_session
 	BUILD_DIR=$(PNR) NETLIST=$(SYN)/$(TOP).v IN_DB=$2 OUT=$3 ECO_CORNERS="$1" \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) EXTRACTOR="$(EXTRACTOR)" \
 		$(call place_and_route,flow/eco.tcl,$(basename $3).log) > /dev/null || { tail -20 $(basename $3).log; exit 1; }
 endef
 
@@ -182,7 +152,7 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
 # judged at FF. The timing ECO then repairs what the swaps disturbed, and
 # sessions of their own judge setup at SS and hold at FF once more.
 $(PNR)/5_recover.sha: $(PNR)/5_eco.odb FORCE
-	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
 
 $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	@mkdir -p $(PNR)
@@ -194,79 +164,19 @@ $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	$(call recover_phase,check_hold,$@,$(PNR)/5_recover_check_hold.odb)
 
 # The final stage also writes the DEF, the netlist and a SPEF for each corner.
-# The base layout (6_base, run R05 for release 1.2) is fixed in its base
-# layers; the final layout (6_final) is the base with the metal-only ECO.
 CORNERS = ss tt ff
-BASE_FILES = $(addprefix $(PNR)/6_base.,def v $(addsuffix .spef,$(CORNERS)))
 FINAL_FILES = $(addprefix $(PNR)/6_final.,def v $(addsuffix .spef,$(CORNERS)))
 
-$(PNR)/6_base.sha: $(PNR)/5_recover.odb FORCE
-	$(call stamp,$@,$(PNR)/5_recover.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
-
-$(PNR)/6_base.odb: $(PNR)/6_base.sha
-	$(call layout_stage,flow/finish.tcl,$(PNR)/5_recover.odb)
-	@for file in $(BASE_FILES); do test -s $$file || { echo "$$file was not written" >&2; rm -f $@; exit 1; }; done
-
-$(BASE_FILES): $(PNR)/6_base.odb ;
-
-# METAL-ONLY ECO
-# The nets that the patch taps are found by function on the base netlist.
-# The patch connects spare cells only, and the changed nets are routed with
-# every other wire held as a fixed obstacle, on the ECO's layers alone.
-ECO_SIGNALS = u_csr.refused u_csr.exec u_csr.busy u_csr.frame_accept u_csr.rst_n \
-	$(foreach bit,0 1 2 3 4 5 6 7,u_csr.register_value[$(bit)])
-
-$(PNR)/6_nets.sha: $(PNR)/6_base.odb $(BASE)/rtl.done FORCE
-	$(call stamp,$@,$(PNR)/6_base.v $(BASE_RTL_FILES) scripts/eco_nets.py,$(ECO_SIGNALS))
-
-$(PNR)/6_nets.tcl: $(PNR)/6_nets.sha
-	$(PYTHON) scripts/eco_nets.py --netlist $(PNR)/6_base.v --rtl-files $(BASE_RTL_FILES) --top $(TOP) \
-	  $(foreach signal,$(ECO_SIGNALS),--signal '$(signal)') --out $@ --work $(PNR)/6_nets > $(PNR)/6_nets.log 2>&1 \
-	  || { tail -20 $(PNR)/6_nets.log; rm -f $@; exit 1; }
-
-$(PNR)/6_patch.sha: $(PNR)/6_base.odb $(PNR)/6_nets.tcl FORCE
-	$(call stamp,$@,$(PNR)/6_base.odb $(PNR)/6_nets.tcl flow/metal_eco.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(PNR)/6_patch.odb: $(PNR)/6_patch.sha
-	@mkdir -p $(PNR)
-	BUILD_DIR=$(PNR) IN_DB=$(PNR)/6_base.odb ECO_NETS=$(PNR)/6_nets.tcl OUT=$@ THREADS=$(THREADS) \
-		$(call place_and_route,flow/metal_eco.tcl,$(PNR)/6_patch.log) > /dev/null || { tail -20 $(PNR)/6_patch.log; exit 1; }
-
-# $(call metal_route,PATCHED_DEF,CHANGED_NETS,OUT_STEM): every net but the
-# changed ones becomes a fixed special net, the changed ones are routed on
-# the ECO's layers, their wiring goes back into the patched DEF, and the
-# result is checked and read into a database.
-TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ECO_ROUTE_LAYERS = M2-M4
-
-define metal_route
-	$(PYTHON) flow/metal_hold.py --lef $(TECH_LEF) --changed $2 $1 $3_held.def > $3_hold.log 2>&1 \
-	  || { tail -20 $3_hold.log; exit 1; }
-	HELD_DEF=$3_held.def OUT_DEF=$3_routed.def CHANGED_NETS=$2 ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) THREADS=$(THREADS) \
-		$(call place_and_route,flow/metal_route.tcl,$3_route.log) > /dev/null || { tail -20 $3_route.log; exit 1; }
-	$(PYTHON) flow/metal_splice.py --lef $(TECH_LEF) --changed $2 --base $(PNR)/6_base.def --layers M1-M4 \
-	  $1 $3_routed.def $3.def > $3_splice.log 2>&1 || { tail -20 $3_splice.log; exit 1; }
-	CHECK_DEF=$3.def OUT_DB=$3.odb THREADS=$(THREADS) \
-		$(call place_and_route,flow/metal_route.tcl,$3_check.log) > /dev/null || { tail -20 $3_check.log; exit 1; }
-endef
-
-$(PNR)/6_metal.sha: $(PNR)/6_patch.odb FORCE
-	$(call stamp,$@,$(PNR)/6_patch.def $(PNR)/6_patch.changed flow/metal_hold.py flow/metal_route.tcl flow/metal_splice.py $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(PNR)/6_metal.odb: $(PNR)/6_metal.sha
-	$(call metal_route,$(PNR)/6_patch.def,$(PNR)/6_patch.changed,$(PNR)/6_metal)
-
-$(PNR)/6_final.sha: $(PNR)/6_metal.odb FORCE
-	$(call stamp,$@,$(PNR)/6_metal.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+$(PNR)/6_final.sha: $(PNR)/5_recover.odb FORCE
+	$(call stamp,$@,$(PNR)/5_recover.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
 
 $(PNR)/6_final.odb: $(PNR)/6_final.sha
-	$(call layout_stage,flow/finish.tcl,$(PNR)/6_metal.odb)
+	$(call layout_stage,flow/finish.tcl,$(PNR)/5_recover.odb)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "$$file was not written" >&2; rm -f $@; exit 1; }; done
 
 $(FINAL_FILES): $(PNR)/6_final.odb ;
 
 # GDS
-# $(PNR)/6_base.gds and $(PNR)/6_final.gds
 $(PNR)/%.gds.sha: $(PNR)/%.odb FORCE
 	$(call stamp,$@,$(PNR)/$*.def flow/gds.py flow/settings.tcl,$(KLAYOUT_VERSION))
 
@@ -274,7 +184,7 @@ $(PNR)/%.gds: $(PNR)/%.gds.sha
 	IN_DEF=$(PNR)/$*.def OUT=$@ $(PYTHON) flow/gds.py > $(PNR)/$*_gds.log 2>&1 || { tail -20 $(PNR)/$*_gds.log; exit 1; }
 	@tail -n 1 $(PNR)/$*_gds.log
 
-.SECONDARY: $(PNR)/6_base.gds.sha $(PNR)/6_final.gds.sha
+.SECONDARY: $(PNR)/6_final.gds.sha
 
 floorplan: $(PNR)/2_1_floorplan.odb
 pdn: $(PNR)/2_2_pdn.odb
@@ -283,9 +193,8 @@ cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 eco: $(PNR)/5_eco.odb
 recover: $(PNR)/5_recover.odb
-base: $(PNR)/6_base.odb
 final: $(PNR)/6_final.odb
-gds: $(PNR)/6_base.gds $(PNR)/6_final.gds
+gds: $(PNR)/6_final.gds
 
 # VIEWS
 # A timing view for each corner and mode, each in a session of its own, and
@@ -341,11 +250,11 @@ picture: $(PICTURE_SMALL)
 $(PNR)/3_place.v: $(PNR)/3_place.odb
 	IN_DB=$< OUT=$@ $(call place_and_route,tools/netlist.tcl,$(PNR)/3_place_netlist.log) > /dev/null
 
-$(EQ)/inputs.sha: $(PNR)/3_place.v $(BASE)/rtl.done FORCE
-	$(call stamp,$@,$(BASE_RTL_FILES) $(PNR)/3_place.v $(SYN)/$(TOP).v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
+$(EQ)/inputs.sha: $(PNR)/3_place.v FORCE
+	$(call stamp,$@,$(RTL_FILES) $(PNR)/3_place.v $(SYN)/$(TOP).v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 
 $(EQ)/report.json: $(EQ)/inputs.sha
-	$(call equivalence_inputs,$(EQ),$(PNR)/3_place.v,$(SYN)/stages,$(BASE_RTL_FILES))
+	$(call equivalence_inputs,$(EQ),$(PNR)/3_place.v,$(SYN)/stages,$(RTL_FILES))
 	$(call equivalence,$(EQ)) || { tail -20 $(EQ)/run.log; exit 1; }
 	@grep -h "Verdict" $(EQ)/run.log
 
@@ -532,55 +441,18 @@ $(OWN)/abutment.pass: $(OWN)/abutment.sha
 	@$(MAKE) --no-print-directory check-abutment
 	@grep "^ABUTMENT PASS" $(OWN)/abutment/abutment.log > $@
 
-# BASE LAYERS AND ABSTRACT
-# The changed layout's GDS equals the base's on every layer that the ECO
-# leaves alone, by a layer XOR, and its abstract equals the base's. The
-# changed nets are routed whole again on M2 to M4, so their old wires on
-# V4 to M7 go as well. Their new V1 vias land inside the cells' M1 pins, so
-# M1's shapes stay and the XOR holds it with the base layers.
-ECO_LAYERS = V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
-BASE_VIEWS = $(BASE)/views
-BASE_LEF = $(BASE_VIEWS)/$(TOP).lef
-
-.PHONY: check-layers check-lef
-
-$(OWN)/layers.sha: $(PNR)/6_base.gds $(PNR)/6_final.gds FORCE
-	$(call stamp,$@,$(PNR)/6_base.gds $(PNR)/6_final.gds scripts/layer_xor.py,$(KLAYOUT_VERSION) $(ECO_LAYERS))
-
-check-layers:
-	@mkdir -p $(OWN)
-	$(PYTHON) scripts/layer_xor.py --before $(PNR)/6_base.gds --after $(PNR)/6_final.gds --changed $(ECO_LAYERS) \
-	  --threads $(THREADS) > $(OWN)/layers.log 2>&1 || { grep "^LAYERS" $(OWN)/layers.log || tail -20 $(OWN)/layers.log; exit 1; }
-	@grep "^LAYERS" $(OWN)/layers.log
-
-$(OWN)/layers.pass: $(OWN)/layers.sha
-	@rm -f $@
-	@$(MAKE) --no-print-directory check-layers
-	@grep "^LAYERS PASS" $(OWN)/layers.log > $@
-
-$(BASE_VIEWS)/ss.sha: $(PNR)/6_base.odb FORCE
-	$(call stamp,$@,$(PNR)/6_base.odb $(PNR)/6_base.ss.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
-
-$(BASE_VIEWS)/$(TOP)_ss.lib: $(BASE_VIEWS)/ss.sha
-	BUILD_DIR=$(BASE_VIEWS) IN_DB=$(PNR)/6_base.odb OUT=$@ MODE=func SDC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_base \
-	CORNER=SS LEF=$(BASE_LEF) THREADS=$(THREADS) \
-		$(call place_and_route,flow/views.tcl,$(BASE_VIEWS)/ss.log) > /dev/null || { tail -20 $(BASE_VIEWS)/ss.log; exit 1; }
-
-$(BASE_LEF): $(BASE_VIEWS)/$(TOP)_ss.lib
-	@test -s $@ || { echo "$@ was not written" >&2; exit 1; }
+# ABSTRACT AGAINST AN EARLIER RELEASE
+# The chip places a new release where the last one stood, so the abstract
+# must equal the one that a checkout of the earlier commit builds, whose
+# path LEF_BEFORE gives.
+.PHONY: check-lef
 
 check-lef:
-	@$(PYTHON) scripts/lef_compare.py $(BASE_LEF) $(VIEW_LEF)
-
-$(OWN)/lef.pass: $(BASE_LEF) $(VIEW_LEF) scripts/lef_compare.py
-	@rm -f $@
-	@$(MAKE) --no-print-directory check-lef > $(OWN)/lef.log 2>&1 || { cat $(OWN)/lef.log; exit 1; }
-	@cp $(OWN)/lef.log $@
-
-.SECONDARY: $(OWN)/layers.sha $(BASE_VIEWS)/ss.sha
+	@test -f "$(LEF_BEFORE)" || { echo "LEF FAIL LEF_BEFORE names no file" >&2; exit 1; }
+	@$(PYTHON) scripts/lef_compare.py $(LEF_BEFORE) $(VIEW_LEF)
 
 checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/scan.pass $(OWN)/pins.pass \
-	$(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass $(OWN)/layers.pass $(OWN)/lef.pass
+	$(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass
 
 # PATH GROUPS AND FEED PITCH
 # Worst path of each path group, setup at SS and hold at FF in both modes,
@@ -664,7 +536,7 @@ $(POWER)/$(TOP)_%.toml: $(POWER)/design.json signoff/$(TOP).toml
 	signoff validate $@
 
 $(POWER)/%.sha: $(POWER)/$(TOP)_%.toml FORCE
-	$(call stamp,$@,$(PNR)/6_final.def $(PNR)/6_final.gds $(ECO_SYN)/$(TOP).v $(POWER)/$(TOP)_$*.toml $(RTL_FILES),)
+	$(call stamp,$@,$(PNR)/6_final.def $(PNR)/6_final.gds $(SYN)/$(TOP).v $(POWER)/$(TOP)_$*.toml $(RTL_FILES),)
 
 $(POWER)/%/report.json: $(POWER)/%.sha $(POWER)/$(TOP)_%.toml
 	signoff run $(POWER)/$(TOP)_$*.toml --only power -j 4 --out $(POWER)/$* > $(POWER)/$*.log 2>&1 \
@@ -783,8 +655,8 @@ HANDOFF_COPIES = $(TOP).gds=$(PNR)/6_final.gds $(TOP).lef=$(VIEW_LEF) $(TOP).v=$
 	$(TOP).scan_chains.txt=$(SCAN_CHAINS) \
 	$(foreach corner,$(CORNERS),$(TOP)_$(corner).spef=$(PNR)/6_final.$(corner).spef) \
 	$(foreach file,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(HANDOFF_SDC),$(notdir $(file))=$(file))
-LAYOUT_STAGES = 2_1_floorplan 2_2_pdn 3_place 4_cts 5_route 5_eco 6_base 6_patch 6_metal 6_final
-HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha --fresh $(ECO_SYN)/$(TOP).v $(ECO_SYN)/inputs.sha \
+LAYOUT_STAGES = 2_1_floorplan 2_2_pdn 3_place 4_cts 5_route 5_eco 5_recover 6_final
+HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha \
 	$(foreach stage,$(LAYOUT_STAGES),--fresh $(PNR)/$(stage).odb $(PNR)/$(stage).sha) \
 	--fresh $(SCAN_CHAINS) $(PNR)/3_place.sha \
 	$(foreach file,$(FINAL_FILES),--fresh $(file) $(PNR)/6_final.sha) \
@@ -793,7 +665,7 @@ HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha --fresh $(ECO_SYN)/$(T
 	  --fresh $(VIEWS)/$(TOP)_shift_$(corner).lib $(VIEWS)/shift_$(corner).sha) \
 	$(foreach run,$(HANDOFF_SDC_RUNS),--fresh $(VIEWS)/$(TOP)_$(run).sdc $(VIEWS)/sdc_$(run).sha)
 
-handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(ECO_SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
+handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
 	$(OWN)/views.pass $(OWN)/sdc.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -803,12 +675,12 @@ handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(ECO_SYN)/$(TOP).v $(SCAN_CHAINS) $(
 
 check-handoff:
 	@$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(HANDOFF_FRESH) \
-	  --version "$(SYNTHESIS_VERSION)" --version "$(ROUTER_VERSION)" --version "$(KLAYOUT_VERSION)" \
+	  --version "$(SYNTHESIS_VERSION)" --version "$(ROUTER_VERSION)" --version "$(ROUTER_VERSION) $(EXTRACTOR_VERSION)" --version "$(KLAYOUT_VERSION)" \
 	  --top $(TOP) --lef $(HANDOFF)/$(TOP).lef --gds $(HANDOFF)/$(TOP).gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --settings flow/settings.tcl --pin-order doc/pin_order.rst
 
 # SIGN-OFF
-signoff: gds $(ECO_SYN)/$(TOP).v checks equivalence handoff
+signoff: gds checks equivalence handoff
 	$(SIGNOFF)
 
 # The reports behind the run records and the integration notes: path groups,

@@ -2,19 +2,9 @@ include = "signoff/nyeri_tse.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/eco/syn/nyeri_tse.v"
+synth = "build/syn/nyeri_tse.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
-
-# METAL-ONLY CHANGE
-# Release 1.2 is the base layout of run R05 with the mask floor made from
-# spare cells. Every net whose pins change is routed whole again on M2 to
-# M4, with new V1 vias onto the M1 pins, and the old wires of the long ones
-# among them leave V4 to M7. The layers above M7 carry no wire of the block.
-[frozen]
-start = "build/pnr/6_base.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
@@ -179,13 +169,6 @@ build = "python3 tests/faults/stale_sdc_budget.py"
 command = "make check-sdc THREADS=4"
 says = "SDC FAIL"
 needs = ["build/pnr/6_final.odb", "build/pnr/6_final.ss.spef", "build/pnr/6_final.tt.spef", "build/pnr/6_final.ff.spef"]
-
-[[fault]]
-name = "base_cell_moved"
-build = "python3 tests/faults/move_base_cell.py"
-command = "make check-layers THREADS=4"
-says = "LAYERS FAIL"
-needs = ["build/pnr/6_base.gds", "build/pnr/6_final.gds"]
 
 # POWER FEED POINTS (written by scripts/power_sources.py)
 [power.sources]
