@@ -146,6 +146,53 @@ foreach iterm $registers {
   dict lappend tap_registers [nearest_tap [centre_of $iterm]] $iterm
 }
 
+# GATE COPIES
+# The lane groups' registers are not fenced into their channels, and a
+# group's gate can clock registers at three taps. Its tree then spans the
+# die, and its far leaves set the insertion delay. A gate whose registers
+# lie nearer another tap than its own gets a copy there for each tap that
+# takes at least gate_copy_least of them. The copy has the gate's master,
+# enable and test enable, so every register keeps the same gated clock.
+set gate_copy_least 16
+set gate_copies {}
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+foreach gate $gates {
+  set by_tap [dict create]
+  foreach iterm [gate_loads $gate] {
+    dict lappend by_tap [nearest_tap [centre_of $iterm]] $iterm
+  }
+  set counts [lmap name [dict keys $by_tap] {list $name [llength [dict get $by_tap $name]]}]
+  set order [lmap item [lsort -integer -decreasing -index 1 $counts] {lindex $item 0}]
+  foreach name [lrange $order 1 end] {
+    set loads [dict get $by_tap $name]
+    if {[llength $loads] < $gate_copy_least} { continue }
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_[llength $gate_copies]]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clock_gate_copy_[llength $gate_copies]_out]
+    [$copy findITerm GCLK] connect $net
+    [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    lappend gate_copies $copy
+    puts [format "CTS gate %s copied for %d registers at tap %s" [$gate getName] [llength $loads] $name]
+  }
+}
+set gates [concat $gates $gate_copies]
+puts "CTS [llength $gate_copies] gate copies"
+
 # A gate belongs to the tap nearest the centre of its registers.
 set gate_centres [dict create]
 foreach gate $gates {

@@ -59,17 +59,19 @@ if {[catch {
   }
   if {[llength $sinks] == 0} { error "clk reaches no register" }
 
-  # Port registers: those that take data from the west inputs or give data
-  # to the east outputs.
+  # Port registers: those that take data from the west and south inputs or
+  # give data to the east and south outputs.
   set port_registers {}
-  foreach pin [get_pins -quiet [get_fanout -from [get_ports west_*] -endpoints_only]] {
+  foreach pin [get_pins -quiet [get_fanout -from [get_ports {west_* south_*}] -endpoints_only]] {
     lappend port_registers [get_full_name [get_property $pin instance]]
   }
-  foreach pin [get_pins -quiet [get_fanin -to [get_ports east_*] -startpoints_only]] {
+  foreach pin [get_pins -quiet [get_fanin -to [get_ports {east_* south_*}] -startpoints_only]] {
     lappend port_registers [get_full_name [get_property $pin instance]]
   }
-  set port_registers [lsort -unique $port_registers]
-  if {[llength $port_registers] == 0} { error "no register on the west or east ports" }
+  # A clock gate's enable can be an endpoint of an input path, and a gate
+  # has no place in the port window.
+  set port_registers [lsearch -all -inline -not -regexp [lsort -unique $port_registers] {^$|\.u_cell$|^clock_gate_copy_}]
+  if {[llength $port_registers] == 0} { error "no register on the clk ports" }
 
   # LATENCIES
   # A pin's latency is the arrival of the rising clock edge, early and late
@@ -116,7 +118,7 @@ if {[catch {
       set port_early [expr {min($port_early, $offset)}]
       set port_late [expr {max($port_late, $offset)}]
     }
-    puts [format "CLOCK %s %d west and east port registers %+.1f to %+.1f ps from the mean" \
+    puts [format "CLOCK %s %d west, east and south port registers %+.1f to %+.1f ps from the mean" \
       $scene [llength $port_registers] $port_early $port_late]
 
     if {$late_max > $insertion_limit} {
