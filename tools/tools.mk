@@ -19,7 +19,7 @@ place_and_route = laypnr -exit -no_splash -threads $(THREADS) -log $2 $1
 # The router's own extractor reads the routed wires differently from the
 # sign-off extraction (tools/README.rst), so every timing read after routing
 # takes its parasitics from the open OpenROAD build, which sign-off runs.
-EXTRACTOR_VERSION = $(shell openroad -version)
+EXTRACTOR_VERSION = $(strip $(shell openroad -version))
 EXTRACTOR = openroad -exit -no_splash -threads 1
 
 # EQUIVALENCE
