@@ -6,7 +6,9 @@ it. They worked concrete cases through the plan and reported only faults
 they could show. A second review of the plan added the cases SR-1 to SR-3, and the
 first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
 recovery) added SR-7 and SR-8, and release 1.2 (spare cells and the mask
-floor made in the metal layers) SR-9 to SR-14.
+floor made in the metal layers) SR-9 to SR-14. Release 1.3 (a new base
+whose clock tree meets the insertion target by sign-off's parasitics)
+added CR-1 to CR-4.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -239,6 +241,46 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        brings the access state in one gate before each use.
      - the changed layout's sign-off setup at SS and the endpoint
        comparison with the base (R06)
+   * - CR-1
+     - On R06's placement the copy rule (a copy for each further tap that
+       is nearest to 16 or more of a gate's registers) leaves MAC group
+       1's seven group weight registers in the lane 0-15 channel on the
+       gate at the lane 16-31 tap, 210 um away, at 341.8 to 351.9 ps: the
+       insertion would stay at about 352 ps.
+     - high
+     - The rule stands, and the clock check on the routed layout bounds
+       the result. On R07's own placement the latest sink is an SRAM clock
+       pin at 334.6 ps, and the latest register at 326.0 ps. A trial that also moved such small groups to
+       the nearest copy gave 340.3 ps at SS, its latest sink a spare flop,
+       so it was not taken.
+     - own clock check on R07 at SS, TT and FF
+   * - CR-2
+     - The plan's 340 ps rested on one tree's path. Without the cross-die
+       leaves R06's other trees already reach 336.5 ps (MAC group 1
+       shadow), 335.4 ps (east band free tree) and 334.0 ps (sequencer
+       data), and the balancing buffers can overshoot their target by 7 ps.
+     - medium
+     - The insertion budget is the latest tree's, 340 ps is a goal, and
+       the limit with its margin (350 ps less 0.1 ps) is the bar. The
+       budget table gives R07's measured path.
+     - own clock check on R07; sign-off's clock latency figure
+   * - CR-3
+     - A copy's enable comes from the gate's enable driver, up to 133 um
+       away for the sequencer data gate, whose enable had 57.3 ps of
+       gating setup at SS in R06; the longer net could take it under the
+       floor.
+     - medium
+     - None in the plan: the enable pin of every gate and copy is a setup
+       endpoint of the flow's repair and of sign-off. On R07 the worst
+       copy enable has 74.6 ps at SS.
+     - sign-off setup at SS on R07 (clock gating checks included)
+   * - CR-4
+     - The own clock check held only the 68 west and east port registers
+       to the mean arrival; sign-off's window covers 117 in functional
+       mode, the south stream's included.
+     - low
+     - The clock check takes every register on a ``clk`` port path (117).
+     - own clock check on R07
 
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the
@@ -254,3 +296,11 @@ equivalence check with renamed registers, the floor's reset with the
 compute domain alone, a write refused in the cycle of a frame's first bin,
 the floor staying constant through a frame, and the AUX window showing the
 masks before the floor.
+
+For release 1.3 the review also worked, and found to close: hold at FF on
+the 69 paths under 30 ps whose registers the copies split between a gate
+and its copy (worst 15.6 ps at R06, within the timing ECO's 6-ps repair),
+the SRAM inputs (no SRAM gate is copied), the abutted hop (a change of
+insertion cancels between two copies of one model, and only the east and
+west port registers' offset enters), and the copies' scan enable, clocks
+and equivalence (a copy adds no flop and takes the gate's own nets).

@@ -9,11 +9,12 @@ the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
 These notes give what the chip must provide around the block. Figures
-named R06 are from release 1.2's layout, and R04 ones from release 1.1's
-(records in ``runs/``). Release 1.2 is the base layout of run R05, which
-carries 1,040 spare cells, with the mask floor (MASK_FLOOR) made from them
-in the metal layers alone (run R06). The outline, the pins, the port
-budgets and every other function are those of release 1.0.
+named R07 are from release 1.3's layout, R06 from release 1.2's and R04
+from release 1.1's (records in ``runs/``). Release 1.3 is a new base with
+release 1.2's function, the mask floor (MASK_FLOOR) included, and 1,040
+free spare cells. The outline, the pins, the port budgets and the abstract
+are those of release 1.2, so 1.3 goes where 1.2 stood; only the clock
+insertion moves (section Clock).
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
@@ -114,41 +115,39 @@ spine runs along the south side of the row. The block's trunk starts with a
 buffer at the pin, so the pin sees almost no wire.
 
 The functional views give the block's clock insertion as the clock pin's
-clock-tree arcs. The clock report of the R04 layout gives the arrival at
-every register and SRAM clock pin with the block's 5% derates. Neither
-figure holds the chip's part of the tree.
+clock-tree arcs. The project's clock check gives the arrival at every
+register and SRAM clock pin with the block's 5% derates, on the same
+parasitics as sign-off (R07, release 1.3). Neither figure holds the
+chip's part of the tree, and the chip balances its row on these.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - view, min and max tree arc (ps, rise, 0 ps input slew)
-     - clock report, latest arrival (ps)
-     - clock report, mean and skew (ps)
+     - latest arrival (ps)
+     - mean arrival (ps)
+     - skew (ps)
    * - SS
-     - 250.1, 323.4
-     - 347.8
-     - 288.7, 57.1
+     - 334.6
+     - 287.6
+     - 31.9
    * - TT
-     - 195.2, 256.4
-     - 274.9
-     - 226.9, 49.1
+     - 258.2
+     - 226.7
+     - 21.8
    * - FF
-     - 165.9, 221.8
-     - 237.1
-     - 194.7, 45.8
+     - 223.5
+     - 195.2
+     - 21.0
 
-The views are the functional Liberty files of the hand-off, and the clock
-report is the project's own clock check (R04, SS: 347.8 ps insertion,
-57.1 ps skew against 350 ps and 80 ps). On release 1.2's layout, read from
-its DEF as sign-off reads it, the check gives 351.5 ps of insertion and
-50.5 ps of skew at SS (283.7 and 46.5 ps at TT, 249.2 and 44.7 ps at FF):
-the insertion is 1.5 ps over the target and stands as pending (R06 record). The latest arrival is a MAC group
-register's; the SRAM clock pins arrive within the registers' spread.
+Release 1.3's insertion is 17.3 ps less at SS than release 1.2's, read the
+same way (351.9 ps), so a chip balanced on 1.2 must move its taps for 1.3.
+The latest arrival is weight bank 2's clock pin, and the latest register
+arrives at 326.0 ps.
 
 Every copy has the same tree, so the copies' registers are balanced when the
 chip's tree reaches the four ``clk`` pins at the same time. Any skew between
-neighbouring ``clk`` pins goes straight into the hop between them. In R04 the
+neighbouring ``clk`` pins goes straight into the hop between them. In R07 the
 abutment check, with both copies on one clock net, gave these hop slacks:
 
 .. list-table::
@@ -158,14 +157,14 @@ abutment check, with both copies on one clock net, gave these hop slacks:
      - setup (ps)
      - hold (ps)
    * - SS
-     - +432.3
-     - +257.0
+     - +460.5
+     - +240.2
    * - FF
-     - +680.7
-     - +105.7
+     - +696.1
+     - +97.8
 
 The chip must keep the skew between neighbouring ``clk`` pins, with its own
-margins, inside the FF hold slack of 105.7 ps.
+margins, inside the FF hold slack of 97.8 ps.
 
 The views store delays and clock latency without derates (their setup and
 hold checks carry the block's derates). At the top the chip propagates its
@@ -400,10 +399,10 @@ estimates counted only while selected.
 Spare cells
 -----------
 
-Release 1.2's base layers carry 52 clusters of 20 RVT spare cells, so that
-a later change of function can be made in the metal layers alone (the
-specification, section Spare cells). After the mask floor, 942 of the
-1,040 are free (R06, ``scripts/spare_report.tcl``):
+The base layers carry 52 clusters of 20 RVT spare cells, so that a later
+change of function can be made in the metal layers alone (the
+specification, section Spare cells). In release 1.3 all 1,040 are free
+(R07, ``scripts/spare_report.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -411,50 +410,44 @@ specification, section Spare cells). After the mask floor, 942 of the
    * - unit beside the clusters
      - clusters
      - spares
-     - in use
    * - conditioning array
      - 9
      - 180
-     - 0
    * - sequencer and input stage
      - 8
      - 160
-     - 8
    * - MAC groups 0 to 3
      - 3 each
      - 60 each
-     - 1, 1, 0, 0
    * - embedding unit
      - 3
      - 60
-     - 1
    * - register port and control registers
      - 10
      - 200
-     - 31
    * - gate unit
      - 2
      - 40
-     - 0
    * - mask applier
      - 8
      - 160
-     - 56
 
-By type, the free spares are 96 DFFHQNx1, 93 INVx1, 33 BUFx2, 88 NAND2x1,
-96 NOR2x1, 46 AND2x2, 51 OR2x2, 51 AO21x1, 88 AO22x1, 52 OAI22x1, 45
-MAJx2, 48 AND4x1 and 51 NOR3x1, with two TIELOx1 in every cluster. The
-spares leak 1.3 uW at SS.
+By type they are 104 DFFHQNx1, 104 INVx1, 52 BUFx2, 104 NAND2x1, 104
+NOR2x1, 52 AND2x2, 52 OR2x2, 52 AO21x1, 104 AO22x1, 52 OAI22x1, 52 MAJx2,
+52 AND4x1 and 52 NOR3x1, with two TIELOx1 in every cluster. The spares leak
+1.3 uW at SS.
 
-A later change follows release 1.2's steps: synthesize the new RTL, tap
-the nets it needs by function (``scripts/eco_nets.py`` proves each one),
-connect the nearest free spares by a script on the routed database
-(``flow/metal_eco.tcl`` shows the form), route the changed nets with every
-other net held, and hold the GDS to the base on every untouched layer. A
-register made from the spare flops runs on the ungated clock and is not
-scanned. The register port's logic was left out of the leakage recovery
-and keeps 24 to 128 ps of setup after the floor; logic elsewhere kept as
-little as 15 ps, so a change there may need a new base.
+A later change can follow release 1.2's steps, whose scripts stay in that
+release's commit (specification, section Metal-only changes): synthesize
+the new RTL, find the nets it taps by function and prove each one against
+the RTL, connect the nearest free spares by a script on the routed
+database, route only the changed nets with every other net held as a
+fixed obstacle, and hold the GDS to the base on every layer that the
+change leaves alone. A register made from the spare flops runs on the
+ungated clock and is not scanned. The register port's logic is left out of
+the leakage recovery and keeps the timing ECO's setup there; logic
+elsewhere keeps as little as the recovery's 11-ps floor, so a change there
+may need a new base.
 
 Hand-off files
 --------------

@@ -690,11 +690,74 @@ the tree's root delay them as well, so after balancing a gate with such
 buffers above it moves up past them, one at a time, while that brings the
 SRAM's arrival at SS nearer the mean arrival of its tree.
 
+The lane groups' registers are not fenced into their channels, and after
+placement a group's gate can clock registers near three taps. Release 1.2's
+latest sink was such a register: the pipeline gate of MAC group 1 stood at
+the lane 16-31 tap, and its tree reached group weight registers in the lane
+0-15 channel, 140 um away, 24 ps after that tree's mean. From release 1.3 a
+gate gets a copy for each further tap that is nearest to at least 16 of its
+registers, and those registers move to the copy. A copy has the gate's
+master, enable and test enable, so every register sees the same gated
+clock, and the copy stands in the row below its tap like any other gate.
+Registers at a tap with fewer than 16 stay with the gate.
+
 At SS, TT and FF the insertion delay is at most 350 ps and the skew at most
 80 ps over every register and macro clock pin, so that neighbours in the row
-balance (R02 at SS: 335.3 ps and 39.5 ps).
-The west and east port registers also stay within sign-off's window around
-the mean arrival. SLVT clock buffers are allowed on the tree.
+balance. The insertion delay is the latest late arrival (with the 5% OCV
+derate) of the rising edge at any such pin, from the clock pin. The west
+and east port registers also stay within sign-off's window around the mean
+arrival. SLVT clock buffers are allowed on the tree.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion delay is set by the latest tree, not by one path, so the
+budget below is a path's and the bar is the limit itself. The table gives
+the late arrival at SS along the path to the latest sink, with sign-off's
+parasitics: for release 1.2 (R06, a MAC group 1 weight register, 140 um
+from its gate) and for release 1.3 (R07, the clock pin of weight bank 2).
+The plan kept the trunk, the branches and the taps, aimed at 340 ps or
+less, and needed a margin of only 0.1 ps for the difference between the
+flow's extraction and sign-off's, since from release 1.3 they are the same
+(section Leakage recovery).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - R06 (ps)
+     - R07 (ps)
+   * - input path, pin to the first trunk buffer
+     - 4.3
+     - 4.3
+   * - trunk, two BUFx16f to the hub
+     - 51.1
+     - 49.1
+   * - branch, three BUFx16f to the tap
+     - 116.6
+     - 108.7
+   * - cell at the tap (R06 a gate, R07 the free root)
+     - 29.0
+     - 23.9
+   * - balancing buffers
+     - 17.2
+     - 67.3
+   * - below them (R06 three tree levels, R07 the SRAM's gate)
+     - 83.5
+     - 50.8
+   * - last buffer and wire (R07 the SRAM's own buffer)
+     - 50.2
+     - 30.5
+   * - insertion
+     - 351.9
+     - 334.6
+
+In R07 the latest register arrives at 326.0 ps (a tree below a gate copy
+in the activation channel), and the latest sink is an SRAM clock pin whose
+gate hangs below the second balancing buffer of the lane 16-31 free root,
+a BUFx4f that drives 44 fF in 53 ps. The insertion is 334.6 ps at SS,
+258.2 ps at TT and 223.5 ps at FF, with 31.9, 21.8 and 21.0 ps of skew, so
+15.4 ps of the 350 ps remain at SS.
 
 Power grid
 ----------
@@ -732,15 +795,26 @@ Leakage recovery
 From release 1.1 a recovery stage runs on the routed database after the
 timing ECO and before the final stage. It judges setup at SS in both modes
 and hold at FF in both modes, with one corner loaded at a time, and keeps
-these guard bands at sign-off (settings of the flow, derived in the run
-record of R04):
+these guard bands at sign-off:
 
-- setup: 10 ps. The router's timer, which the stage uses, read up to
-  4.4 ps more than sign-off on the same layout, so the stage's floor is
-  15 ps by its own timer.
-- hold: 5 ps, with a floor of 7 ps by the router's timer, which read up
-  to 1.7 ps more than sign-off. The timing ECO repairs hold up to the same
-  7 ps.
+- setup: 10 ps, and hold: 5 ps.
+- Up to release 1.2 the stage judged the layout with the router's own
+  extraction, which read up to 5.8 ps of setup and 7.7 ps of clock
+  insertion above sign-off, so its floors were 15 ps and 7 ps and still
+  missed (R06: 9.2 ps of setup at sign-off). From release 1.3 every timing
+  read on routed wires, in this stage, the timing ECO, the reports and the
+  own checks, takes parasitics from the open extractor that sign-off runs,
+  with the same rules and via resistances, and the file equals sign-off's
+  byte for byte. On release 1.2's layout the router's timer then gives
+  sign-off's worst setup and hold of each mode and corner within 0.1 ps
+  (R07 run record), which is what remains of the difference.
+- The floors are therefore the bands plus 1 ps: 11 ps of setup at SS and
+  6 ps of hold at FF. The timing ECO repairs hold to the same 6 ps and
+  setup to 15 ps, 4 ps above the floor. Its repair judges its own changes
+  on estimated wires, which read 1.8 ps kinder than the routed and
+  extracted result on R07's one repaired path, and the hold session after
+  it and the swaps beside a path then took another 0.3 ps from a path that
+  holds no changed cell, which the recovery can not win back.
 - slew: a changed cell leaves no pin of its nets above 288 ps, 10% under
   the 320-ps limit, since sign-off's extraction reads slews up to 5% above
   the router's.
@@ -767,7 +841,8 @@ limit.
 Spare cells
 -----------
 
-From release 1.2 the base layers carry spare cells, so that a later change
+From release 1.2 the base layers carry spare cells (all 1,040 free again in
+release 1.3's new base), so that a later change
 of function can be made in the metal layers alone, after the chip's base
 layers are taped out.
 
@@ -909,51 +984,15 @@ place, fill included:
    nets it changes by query, and connects spare cells only. No cell is
    added, removed or moved. Logic that the change replaces stays in place
    with its inputs tied and its outputs open.
-#. Only the changed nets are routed, on M2 to M4. Every other net keeps
-   its wiring as a fixed obstacle during the routing and is spliced back
-   unchanged. A changed net is routed whole, so a long one also loses its
-   old wires on V4 to M7: the change touches V1 to M7, and its new V1 vias
-   land inside the cells' M1 pins, which sign-off's frozen check counts as
-   M1 changes. The shapes of M1 and of every base layer stay as they are,
-   and an own check compares the changed GDS with the base's on all of
-   those layers by a layer XOR. The frozen table holds the layers above
-   M7, which carry no wire of the block.
+#. Only the changed nets are routed, on M2 to M4, with every other net
+   held as a fixed obstacle and spliced back unchanged. The shapes of M1
+   and of every base layer stay as they are.
 #. The changed layout has a sign-off configuration of its own, with the
    same limits and a frozen table that names the base database as its
    start.
 
-From release 1.2 the RTL in the repository is the changed function. The
-base layout is built from a copy of it with the change taken back
-(``eco/mask_floor.patch`` applied in reverse), so that a clean build makes
-the same base layers and then the change.
-
-Mask floor patch
-~~~~~~~~~~~~~~~~
-
-The floor's logic is split over two places, so that its one long path is
-a register-to-register hop with time to spare.
-
-- Beside the mask applier (its eight clusters): the eight floor flops, each
-  with a write select and a reset term (AO22 and NOR2), the 8-bit compare
-  of the incoming mask with the floor as a carry chain (OR2 and seven MAJ),
-  and the select in front of each mask register bit (AO22).
-- Beside the register port (its ten clusters): the decode of 0x0016 from
-  the address register (AND4 and NOR3), the write enable (with the engine's
-  busy and frame-accept signals), the refusal, and the read-back term of
-  each read data bit (NOR2 and OR2). The decode reads registers alone and
-  the access state comes in one gate before each use, since it is the late
-  input of the register port's paths.
-- The refusal is one complex gate in the base, ``(~busy & ~accept) |
-  (B1 & B2) | ~exec`` giving the inverted refusal, whose B term is the
-  inverted list of guarded accesses wherever the other two terms are 0. An
-  AND on its B2 input adds the 0x0016 write to that list, on a path from
-  registers alone, so ERR_BUSY and the error interrupt count the refusal
-  and the late paths through the gate keep their timing.
-- The write data and the read-back cross between the two, about 100 um,
-  each with a buffer where the net is longer than 100 um, because a x1
-  driver would reach 292 ps of slew at 20 fF, over the 288-ps ceiling.
-
-The nets to tap are found by function, since synthesis keeps only register
-names. ``scripts/eco_nets.py`` simulates the routed netlist and the RTL
-with the registers as cut points and proves each candidate net equal to its
-RTL signal, or its complement, before the patch uses it.
+Release 1.2 was made this way: the mask floor register (MASK_FLOOR) on the
+base of run R05, from 98 spare cells. Its scripts and its patch stay in
+release 1.2's commit, which still builds that release. Release 1.3 is a
+new base in which synthesis builds the floor from the RTL, and every spare
+cell is free again.

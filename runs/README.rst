@@ -111,7 +111,7 @@ named in their record.
      - 45,389 die
      - ``r05_spare_base.rst``
    * - R06
-     - release 1.2, mask floor by a metal-only ECO on R05
+     - d9583dd, release 1.2, mask floor by a metal-only ECO on R05
      - GDS, whole sign-off and release
      - see record
      - 0
@@ -120,3 +120,13 @@ named in their record.
      - 0
      - 45,389 die
      - ``r06_mask_floor_eco.rst``
+   * - R07
+     - release 1.3, new base from ``rtl/`` on the sign-off extraction, gate copies
+     - GDS, whole sign-off and release
+     - +11.0 (SS)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r07_release_1_3.rst``
