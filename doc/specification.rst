@@ -812,9 +812,13 @@ these guard bands at sign-off:
   6 ps of hold at FF. The timing ECO repairs hold to the same 6 ps and
   setup to 15 ps, 4 ps above the floor. Its repair judges its own changes
   on estimated wires, which read 1.8 ps kinder than the routed and
-  extracted result on R07's one repaired path, and the hold session after
-  it and the swaps beside a path then took another 0.3 ps from a path that
-  holds no changed cell, which the recovery can not win back.
+  extracted result on R07's one repaired path, and the recovery can not
+  win back slack on a path that holds no cell it changed.
+- The port budgets count from the register nearest the mean clock
+  arrival, which is picked when the constraints are read. Every session
+  that extracts new wires reads its constraints again, as sign-off does;
+  a reference kept from before the wires changed read the south stream's
+  inputs 2.6 ps kinder in R07.
 - slew: a changed cell leaves no pin of its nets above 288 ps, 10% under
   the 320-ps limit, since sign-off's extraction reads slews up to 5% above
   the router's.

@@ -75,7 +75,35 @@ proc write_changes {path in_db before after} {
   close $handle
 }
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0} {
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input port and its
+# logic, and the tree stage's repair can hang a gate on a port net beside
+# the port's buffer (reg_addr[3] to [5] in R07). Such loads move behind
+# the buffer, whose output carries the same value.
+proc port_strays {} {
+  set strays {}
+  foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { continue }
+    set net [$bterm getNet]
+    set buffer ""
+    set others {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {$buffer eq "" && [regexp {^(BUF|HB)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set buffer [$iterm getInst]
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$buffer ne "" && [llength $others] > 0} { lappend strays [list $buffer $others] }
+  }
+  return $strays
+}
+set strays [port_strays]
+puts "ECO [llength $strays] input ports with logic beside their buffer"
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew_misses == 0 && $cap_misses == 0 && [llength $strays] == 0} {
   puts "ECO nothing to repair"
   write_changes $changes_file $in_db {} {}
   write_stage $out
@@ -125,6 +153,16 @@ foreach inst [$block getInsts] {
 # on the routed wires, so the electrical repair runs first and hold is
 # repaired again behind it.
 global_route -start_incremental
+foreach item $strays {
+  lassign $item buffer others
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  puts "ECO [llength $others] loads moved behind [$buffer getName]"
+}
+
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 foreach inst $spares_held {
