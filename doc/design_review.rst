@@ -272,7 +272,7 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - medium
      - None in the plan: the enable pin of every gate and copy is a setup
        endpoint of the flow's repair and of sign-off. On R07 the worst
-       copy enable has 74.6 ps at SS.
+       copy enable has 74.5 ps at SS.
      - sign-off setup at SS on R07 (clock gating checks included)
    * - CR-4
      - The own clock check held only the 68 west and east port registers

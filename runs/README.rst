@@ -125,7 +125,7 @@ named in their record.
      - GDS, whole sign-off and release
      - +11.0 (SS)
      - 0
-     - +8.4 (FF)
+     - +11.6 (FF)
      - 0
      - 0
      - 45,389 die

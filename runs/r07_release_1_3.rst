@@ -172,6 +172,17 @@ each time at the leakage recovery:
   extraction. Sessions now read their constraints again after every
   extraction (``refresh_routed_timing``), and the check then agreed.
 
+The first sign-off run on that layout failed one item, ``electrical``:
+``port_buffers: 3 ports meet logic with no buffer or pad between:
+reg_addr[3], reg_addr[4], reg_addr[5]``. The tree stage's repair had hung a
+gate on each of these port nets beside the port's buffer. The timing ECO
+now moves such loads behind the buffer (``ECO 3 input ports with logic
+beside their buffer``), which also made its first FF session repair, and
+R07 is the layout rebuilt from there. That run was stopped once the
+failure was read; its other finished items (design, structure, grid, equiv,
+slack, clocks, sdc, macros, bench, ir, drc, gatesim among them) had
+passed.
+
 Result
 ------
 
@@ -180,7 +191,7 @@ Result
   CLOCK ss insertion 334.6 ps at u_weight_mem.g_bank[2].u_sram.u_macro/clk
   CLOCK ss latency 275.8 to 307.7 ps, mean 287.6 ps, skew 31.9 ps
   RECOVER check: worst setup slack 11.0 ps at SS, 0 slew and 0 capacitance misses
-  RECOVER check: worst hold slack 8.4 ps at FF
+  RECOVER check: worst hold slack 11.6 ps at FF
   ENDPOINTS PASS no group below its earlier worst or the guard band, no endpoint fell below the guard band
   LEF PASS the abstract equals the base's: 209 pins, outline and obstructions
   VT PASS SLVT share 2.3 %, at most 25 %
@@ -199,28 +210,28 @@ Result
      - +12.8
    * - func setup, output
      - +17.5
-     - +37.9
+     - +17.5
    * - func setup, to SRAM
      - +46.0
-     - +17.4
+     - +17.3
    * - func setup, from SRAM
      - +170.6
-     - +56.2
+     - +56.0
    * - func hold, all
      - +8.8
-     - +8.4
+     - +11.6
    * - shift hold, all
      - +7.6
-     - +8.4
+     - +11.6
 
 ``make endpoints`` compared every endpoint with R06's, both read on the
 sign-off extraction (R06's through the study's files), with the 10-ps and
 5-ps bands: no group fell below its R06 worst or the band, and no endpoint
-fell below the band. Hold at FF stayed at 8.4 ps, above the 5-ps band.
+fell below the band. Hold at FF is 11.6 ps, above the 5-ps band.
 
 The abstract equals release 1.2's, built at its commit (``make check-lef``
 against that LEF): 209 pins, outline and obstructions. The views are
-within 1.5 ps of the block's extracted timing, and the abutment hop meets
+within 1.0 ps of the block's extracted timing, and the abutment hop meets
 +460.5 ps of setup and +240.2 ps of hold at SS, +696.1 and +97.8 ps at FF.
 
 .. list-table:: Cells and leakage (SS; TT in brackets)
@@ -231,16 +242,16 @@ within 1.5 ps of the block's extracted timing, and the abutment hop meets
      - R07
    * - cells after routing
      - 64,241
-     - 64,818 (1,040 spares)
+     - 65,222 (1,040 spares)
    * - cells at synthesis
      - 53,236
      - 53,392
    * - SLVT cells
      - 2.5%
-     - 2.3% (1,493: 727 on the clock network, 766 logic)
+     - 2.3% (1,486: 727 on the clock network, 759 logic)
    * - standard-cell leakage
      - 310.1 uW (0.04 mW)
-     - 299.1 uW (37.7)
+     - 299.0 uW (37.6)
    * - spares, all free
      - none
      - 1,040, 1.29 uW
