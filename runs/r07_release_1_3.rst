@@ -256,4 +256,62 @@ within 1.0 ps of the block's extracted timing, and the abutment hop meets
      - none
      - 1,040, 1.29 uW
 
-@SIGNOFF@
+Sign-off
+--------
+
+``signoff run --record`` on R07 gave ``SIGNOFF PASS nyeri_tse: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, record``, and rewrote
+``runs/signoff.csv``. Its figures: setup +11.0 ps and hold +11.6 ps (both
+modes, sign-off's own timer, equal to the flow's), mean clock latency
+287.7 ps, port skew 11.9 ps, 0 DRC violations, IR drop 0.62% (3.9 mV),
+31.2 mW in the workload, mutants 93.3% (28 of 30, survivors 13, 18 and 101
+as before) and 95% of the control ones, coverage 99.0% of lines and 98.1%
+of branches by the bench alone.
+
+``signoff run --release`` on the same layout, with nothing pending, was
+started four minutes after the record run and had not ended when this
+record was committed; its verdict is not claimed here.
+
+Sign-off's DRC reads 98 of the die's 486 windows (20%) in one draw. Five
+further draws on R07, each its own run (``signoff run --only drc --seed
+N``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - result
+     - windows
+     - markers in rules that stock blocks break too (not judged)
+   * - 1
+     - PASS
+     - 98 of 486
+     - 50,020 in 15 rules
+   * - 2
+     - PASS
+     - 98 of 486
+     - 49,068 in 15 rules
+   * - 3
+     - PASS
+     - 98 of 486
+     - 47,845 in 14 rules
+   * - 4
+     - PASS
+     - 98 of 486
+     - 47,811 in 14 rules
+   * - 5
+     - PASS
+     - 98 of 486
+     - 48,635 in 14 rules
+
+The draws may overlap, so the six runs cover at most 588 window draws of
+486 windows; the reports do not give their union.
+
+Not run for release 1.3: ``make signoff`` from a clean clone with an empty
+build folder (started twice, and stopped both times when the layout
+changed under it), ``make power`` (frame energy, idle power, the average at
+the frame rate) and ``make feed-pitch``, so the integration notes keep
+R04's power and drop figures; ``make ci`` in a clean clone was started and
+had not finished at the time of this record, while its steps after the
+function checks (synthesis, placement, equivalence, early sign-off,
+floorplan check, scan shift) passed on this layout in the working build.
