@@ -268,9 +268,10 @@ modes, sign-off's own timer, equal to the flow's), mean clock latency
 as before) and 95% of the control ones, coverage 99.0% of lines and 98.1%
 of branches by the bench alone.
 
-``signoff run --release`` on the same layout, with nothing pending, was
-started four minutes after the record run and had not ended when this
-record was committed; its verdict is not claimed here.
+``signoff run --release`` on the same layout, with nothing pending and
+its own output folder, gave ``SIGNOFF PASS nyeri_tse: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels``, the record check against
+the new ``runs/signoff.csv`` among the passed.
 
 Sign-off's DRC reads 98 of the die's 486 windows (20%) in one draw. Five
 further draws on R07, each its own run (``signoff run --only drc --seed
