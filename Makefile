@@ -2,7 +2,30 @@ TOP = nyeri_tse
 THREADS ?= 8
 PYTHON ?= python3
 
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade: the same block at an 833 ps compute
+# period, in a build folder and sign-off configuration of its own.
+GRADE ?=
+ifeq ($(GRADE),)
+CONFIG = $(TOP)
 BUILD = build
+DESIGN_JSON = design.json
+else ifeq ($(GRADE),1200)
+CONFIG = $(TOP)_1200
+BUILD = build/1200
+DESIGN_JSON = $(BUILD)/design.json
+CLK_PERIOD_PS = 833
+export CLK_PERIOD_PS
+GRADE_SETTINGS = $(wildcard flow/grade_1200.tcl)
+export GRADE_SETTINGS
+else
+$(error GRADE is 1200, or empty for the 1.06 GHz block)
+endif
+
+# Stamps of the grade's stages also hold its period, so that a new period
+# rebuilds them.
+GRADE_WORDS = $(if $(CLK_PERIOD_PS),clk period $(CLK_PERIOD_PS) ps)
+
 SYN = $(BUILD)/syn
 PNR = $(BUILD)/pnr
 EQ = $(BUILD)/equivalence
@@ -16,7 +39,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR = /opt/signoff
-SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF = signoff run signoff/$(CONFIG).toml -j $(THREADS)
 KLAYOUT_VERSION = $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)')
 
 comma := ,
@@ -28,17 +51,17 @@ design = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open("design.
 RTL_FILES := $(call design,["files"])
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
-CLK_PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
+CLK_PERIOD_NS := $(if $(CLK_PERIOD_PS),$(shell $(PYTHON) -c 'print($(CLK_PERIOD_PS) / 1000)'),$(call design,["clocks"][0]["period_ns"]))
 CELL_MODELS := $(sort $(wildcard tb/models/*.v))
 MACRO_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 SDC_FUNC = constraints/$(TOP)_func.sdc
 SDC_SHIFT = constraints/$(TOP)_shift.sdc
-FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl)
+FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl) $(GRADE_SETTINGS)
 
 include tools/tools.mk
 
-.PHONY: reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -57,6 +80,18 @@ define stamp
 	@if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
+# The grade's design file differs from design.json in the compute period
+# alone, which sign-off hands to every bench run.
+ifneq ($(DESIGN_JSON),design.json)
+$(DESIGN_JSON): design.json FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["clocks"][0].update(period_ns=$(CLK_PERIOD_NS), target_ns=$(CLK_PERIOD_NS)); \
+	  text = json.dumps(design, indent=2) + "\n"; \
+	  old = open(sys.argv[1]).read() if __import__("os").path.exists(sys.argv[1]) else None; \
+	  old == text or open(sys.argv[1], "w").write(text)' $@
+endif
+
 # RTL
 rtl-check:
 	@for file in rtl/*.sv; do \
@@ -66,7 +101,7 @@ rtl-check:
 
 # SYNTHESIS
 $(SYN)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(GRADE_WORDS))
 
 $(SYN)/$(TOP).v: $(SYN)/inputs.sha
 	rm -rf $(SYN)/stages
@@ -93,19 +128,19 @@ define recover_phase
 endef
 
 $(PNR)/2_1_floorplan.sha: $(SYN)/$(TOP).v FORCE
-	$(call stamp,$@,$(SYN)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(SYN)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/2_1_floorplan.odb: $(PNR)/2_1_floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,)
 
 $(PNR)/2_2_pdn.sha: $(PNR)/2_1_floorplan.odb FORCE
-	$(call stamp,$@,$(PNR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/2_2_pdn.odb: $(PNR)/2_2_pdn.sha
 	$(call layout_stage,flow/pdn.tcl,$(PNR)/2_1_floorplan.odb)
 
 $(PNR)/3_place.sha: $(PNR)/2_2_pdn.odb FORCE
-	$(call stamp,$@,$(PNR)/2_2_pdn.odb flow/place.tcl $(wildcard flow/scan*.tcl) $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/2_2_pdn.odb flow/place.tcl $(wildcard flow/scan*.tcl) $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/3_place.odb: $(PNR)/3_place.sha
 	$(call layout_stage,flow/place.tcl,$(PNR)/2_2_pdn.odb)
@@ -114,19 +149,19 @@ $(PNR)/3_place.odb: $(PNR)/3_place.sha
 BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/extract.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(PNR)/4_cts.sha: $(PNR)/3_place.odb FORCE
-	$(call stamp,$@,$(PNR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/4_cts.odb: $(PNR)/4_cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PNR)/3_place.odb)
 
 $(PNR)/5_route.sha: $(PNR)/4_cts.odb FORCE
-	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/5_route.odb: $(PNR)/5_route.sha
 	$(call layout_stage,flow/route.tcl,$(PNR)/4_cts.odb)
 
 $(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
-	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
+	$(call stamp,$@,$(PNR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADE_WORDS))
 
 # $(call eco_session,CORNER,INPUT_DB,OUTPUT_DB): the timing ECO with one
 # corner loaded, as in {ff FF}
@@ -152,7 +187,7 @@ $(PNR)/5_eco.odb: $(PNR)/5_eco.sha
 # judged at FF. The timing ECO then repairs what the swaps disturbed, and
 # sessions of their own judge setup at SS and hold at FF once more.
 $(PNR)/5_recover.sha: $(PNR)/5_eco.odb FORCE
-	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
+	$(call stamp,$@,$(PNR)/5_eco.odb flow/recover.tcl flow/eco.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADE_WORDS))
 
 $(PNR)/5_recover.odb: $(PNR)/5_recover.sha
 	@mkdir -p $(PNR)
@@ -168,7 +203,7 @@ CORNERS = ss tt ff
 FINAL_FILES = $(addprefix $(PNR)/6_final.,def v $(addsuffix .spef,$(CORNERS)))
 
 $(PNR)/6_final.sha: $(PNR)/5_recover.odb FORCE
-	$(call stamp,$@,$(PNR)/5_recover.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
+	$(call stamp,$@,$(PNR)/5_recover.odb flow/finish.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADE_WORDS))
 
 $(PNR)/6_final.odb: $(PNR)/6_final.sha
 	$(call layout_stage,flow/finish.tcl,$(PNR)/5_recover.odb)
@@ -206,7 +241,7 @@ VIEW_SHIFT_STAMPS = $(foreach corner,$(CORNERS),$(VIEWS)/shift_$(corner).sha)
 VIEW_LEF = $(VIEWS)/$(TOP).lef
 
 $(VIEWS)/%.sha: $(PNR)/6_final.odb FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/%.sha
 	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ MODE=func SDC=$(SDC_FUNC) SPEF_STEM=$(PNR)/6_final \
@@ -215,7 +250,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/%.sha
 
 # Shift-mode views (scan ports, both clocks at the shift period)
 $(VIEW_SHIFT_STAMPS): $(VIEWS)/shift_%.sha: $(PNR)/6_final.odb FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$*.spef flow/views.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_SHIFT),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(VIEW_SHIFT_LIBS): $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/shift_%.sha
 	BUILD_DIR=$(VIEWS) IN_DB=$(PNR)/6_final.odb OUT=$@ MODE=shift SDC=$(SDC_SHIFT) SPEF_STEM=$(PNR)/6_final \
@@ -261,13 +296,13 @@ $(EQ)/report.json: $(EQ)/inputs.sha
 equivalence: $(EQ)/report.json
 
 # EARLY SIGN-OFF
-early: $(PNR)/3_place.odb
+early: $(PNR)/3_place.odb $(DESIGN_JSON)
 	$(SIGNOFF) --early $(PNR)/3_place.def --out $(CHECKS)/$(TOP).early
 
 # BENCH
-bench:
+bench: $(DESIGN_JSON)
 	@mkdir -p $(BENCH)
-	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH)/runs.txt
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(BENCH)/runs.txt
 	@number=0; while read -r plusargs; do \
 	  number=$$((number + 1)); log=$(BENCH)/run$$number.log; \
 	  echo "bench $$plusargs"; \
@@ -277,7 +312,7 @@ bench:
 	done < $(BENCH)/runs.txt
 
 # CONTINUOUS INTEGRATION
-ci-function:
+ci-function: $(DESIGN_JSON)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP).function
 
 floorplan-check: place
@@ -301,7 +336,7 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
 
 $(OWN)/clock.sha: $(PNR)/6_final.odb FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) scripts/clock_report.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) scripts/clock_report.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 # A miss that signoff/pending lists under clock_insertion is printed as
 # pending and does not fail the check; any other miss does.
@@ -403,7 +438,7 @@ $(OWN)/pins.pass: $(OWN)/pins.sha
 # The timing views against the block's own extracted timing at each corner
 # in both modes, and two blocks abutted east to west from the abstract and the views.
 $(OWN)/views.sha: $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) scripts/views_block.tcl scripts/views_model.tcl scripts/view_timing.tcl scripts/views_check.py $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) scripts/views_block.tcl scripts/views_model.tcl scripts/view_timing.tcl scripts/views_check.py $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(OWN)/views.pass: $(OWN)/views.sha
 	@rm -f $@
@@ -427,7 +462,7 @@ check-views:
 	@cat $(OWN)/views_check/views.log
 
 $(OWN)/abutment.sha: $(VIEW_LIBS) $(VIEW_LEF) FORCE
-	$(call stamp,$@,$(VIEW_LEF) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/abutment.tcl scripts/view_timing.tcl flow/settings.tcl flow/kit.tcl $(SDC_FUNC),$(ROUTER_VERSION))
+	$(call stamp,$@,$(VIEW_LEF) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib scripts/abutment.tcl scripts/view_timing.tcl flow/settings.tcl flow/kit.tcl $(SDC_FUNC),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 check-abutment:
 	@rm -rf $(OWN)/abutment && mkdir -p $(OWN)/abutment
@@ -466,7 +501,7 @@ path_mode = $(firstword $(subst _, ,$1))
 path_corner = $(lastword $(subst _, ,$1))
 
 $(PATHS)/%.sha: FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call path_corner,$*).spef scripts/path_groups.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call path_corner,$*).spef scripts/path_groups.tcl $(FLOW_COMMON) flow/backend.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PATHS)/%.rpt: $(PATHS)/%.sha
 	@rm -f $@ $(PATHS)/$*.rows $(PATHS)/$*.ends
@@ -482,6 +517,20 @@ $(PATHS)/summary.txt: $(addprefix $(PATHS)/,$(addsuffix .rpt,$(PATH_RUNS)))
 	@cat $@
 
 paths: $(PATHS)/summary.txt
+
+# Worst setup path at SS of each path class of the specification's period
+# budget, on a stage's database: estimated wires before routing, the
+# sign-off extraction on the final layout.
+CLASS_STAGE ?= 6_final
+CLASSES = $(OWN)/classes
+
+path-classes:
+	@mkdir -p $(CLASSES)
+	IN_DB=$(PNR)/$(CLASS_STAGE).odb SDC_FUNC=$(SDC_FUNC) REPORT=$(CLASSES)/$(CLASS_STAGE).rpt \
+	$(if $(filter 6_final,$(CLASS_STAGE)),SPEF_STEM=$(PNR)/6_final) \
+		$(call place_and_route,scripts/path_classes.tcl,$(CLASSES)/$(CLASS_STAGE).log) > /dev/null \
+		|| { grep "^CLASS" $(CLASSES)/$(CLASS_STAGE).log || tail -20 $(CLASSES)/$(CLASS_STAGE).log; exit 1; }
+	@grep "^CLASS" $(CLASSES)/$(CLASS_STAGE).log
 
 # Every endpoint of this layout against those of an earlier one, whose path
 # group folder PATHS_BEFORE names (from `make paths` in a checkout of the
@@ -522,16 +571,16 @@ slvt-kept: $(LEAKAGE)/slvt_kept.log
 POWER = $(BUILD)/power
 POWER_WINDOWS = frame idle
 
-$(POWER)/design.sha: FORCE
-	$(call stamp,$@,design.json power/nyeri_tse_power_tb.sv,)
+$(POWER)/design.sha: $(DESIGN_JSON) FORCE
+	$(call stamp,$@,$(DESIGN_JSON) power/nyeri_tse_power_tb.sv,)
 
 $(POWER)/design.json: $(POWER)/design.sha
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	$(PYTHON) -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
 	  design["bench"].update(top="nyeri_tse_power_tb", files=["power/nyeri_tse_power_tb.sv"], plusargs=["+test=power"]); \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 
-$(POWER)/$(TOP)_%.toml: $(POWER)/design.json signoff/$(TOP).toml
-	{ echo 'name = "$(TOP)_$*"'; sed 's|^design = .*|design = "$(POWER)/design.json"|' signoff/$(TOP).toml; \
+$(POWER)/$(TOP)_%.toml: $(POWER)/design.json signoff/$(CONFIG).toml
+	{ echo 'name = "$(CONFIG)_$*"'; sed 's|^design = .*|design = "$(POWER)/design.json"|' signoff/$(CONFIG).toml; \
 	  printf '\n[power]\nworkload = "test=power"\nfrom_ns = "$*_from_ns"\nto_ns = "$*_to_ns"\n'; } > $@
 	signoff validate $@
 
@@ -552,11 +601,11 @@ $(POWER)/%.tt.tsv: $(POWER)/%/report.json
 		|| { grep "^POWER" $(POWER)/$*.tt.log || tail -20 $(POWER)/$*.tt.log; exit 1; }
 
 $(POWER)/breakdown.sha: FORCE
-	$(call stamp,$@,scripts/power_breakdown.py scripts/frame_power.py signoff/$(TOP).limits.toml,)
+	$(call stamp,$@,scripts/power_breakdown.py scripts/frame_power.py signoff/$(CONFIG).limits.toml,)
 
 $(POWER)/%.json: $(POWER)/%.tsv $(POWER)/breakdown.sha
 	$(PYTHON) scripts/power_breakdown.py --power $< --netlist $(POWER)/$(firstword $(subst ., ,$*))/layout/final.v \
-		--activity $(POWER)/$(firstword $(subst ., ,$*))/activity/activity.tcl --limits signoff/$(TOP).limits.toml \
+		--activity $(POWER)/$(firstword $(subst ., ,$*))/activity/activity.tcl --limits signoff/$(CONFIG).limits.toml \
 		--label "$(subst .,$(space),$*)" --json $@ > $(POWER)/$*.txt
 	@cat $(POWER)/$*.txt
 
@@ -573,10 +622,10 @@ FEED = $(BUILD)/feed
 FEED_PITCHES = 20 40 60 80 120
 
 $(FEED)/%.sha: FORCE
-	$(call stamp,$@,signoff/$(TOP).toml scripts/power_sources.py $(PNR)/6_final.def,)
+	$(call stamp,$@,signoff/$(CONFIG).toml scripts/power_sources.py $(PNR)/6_final.def,)
 
 $(FEED)/$(TOP)_feed%.toml: $(FEED)/%.sha
-	{ echo 'name = "$(TOP)_feed$*"'; cat signoff/$(TOP).toml; } > $@
+	{ echo 'name = "$(CONFIG)_feed$*"'; cat signoff/$(CONFIG).toml; } > $@
 	$(PYTHON) scripts/power_sources.py --pitch $* $(PNR)/6_final.def $@
 	signoff validate $@
 
@@ -610,7 +659,7 @@ run_sdc = $(if $(filter shift,$(call run_mode,$1)),$(SDC_SHIFT),$(SDC_FUNC))
 .PHONY: handoff-sdc check-sdc check-handoff
 
 $(HANDOFF_SDC_STAMPS): $(VIEWS)/sdc_%.sha: $(PNR)/6_final.odb FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call run_corner,$*).spef flow/handoff_sdc.tcl $(FLOW_COMMON) flow/backend.tcl $(call run_sdc,$*) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(PNR)/6_final.$(call run_corner,$*).spef flow/handoff_sdc.tcl $(FLOW_COMMON) flow/backend.tcl $(call run_sdc,$*) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(HANDOFF_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/sdc_%.sha
 	IN_DB=$(PNR)/6_final.odb SDC=$(call run_sdc,$*) MODE=$(call run_mode,$*) SPEF_STEM=$(PNR)/6_final \
@@ -626,7 +675,7 @@ handoff-sdc: $(HANDOFF_SDC)
 SDC_CHECK_RUNS = $(HANDOFF_SDC_RUNS)
 
 $(OWN)/sdc.sha: $(HANDOFF_SDC) FORCE
-	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(foreach run,$(SDC_CHECK_RUNS),$(VIEWS)/$(TOP)_$(run).sdc) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER_DIR)/sdc.tcl scripts/sdc_check.tcl scripts/sdc_check.py $(FLOW_COMMON) flow/backend.tcl,$(ROUTER_VERSION))
+	$(call stamp,$@,$(PNR)/6_final.odb $(addprefix $(PNR)/6_final.,$(addsuffix .spef,$(CORNERS))) $(foreach run,$(SDC_CHECK_RUNS),$(VIEWS)/$(TOP)_$(run).sdc) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER_DIR)/sdc.tcl scripts/sdc_check.tcl scripts/sdc_check.py $(FLOW_COMMON) flow/backend.tcl,$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(OWN)/sdc.pass: $(OWN)/sdc.sha
 	@rm -f $@
@@ -675,12 +724,13 @@ handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW
 
 check-handoff:
 	@$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(HANDOFF_FRESH) \
-	  --version "$(SYNTHESIS_VERSION)" --version "$(ROUTER_VERSION)" --version "$(ROUTER_VERSION) $(EXTRACTOR_VERSION)" --version "$(KLAYOUT_VERSION)" \
+	  --version "$(strip $(SYNTHESIS_VERSION) $(GRADE_WORDS))" --version "$(strip $(ROUTER_VERSION) $(GRADE_WORDS))" \
+	  --version "$(strip $(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADE_WORDS))" --version "$(KLAYOUT_VERSION)" \
 	  --top $(TOP) --lef $(HANDOFF)/$(TOP).lef --gds $(HANDOFF)/$(TOP).gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --settings flow/settings.tcl --pin-order doc/pin_order.rst
 
 # SIGN-OFF
-signoff: gds checks equivalence handoff
+signoff: gds checks equivalence handoff $(DESIGN_JSON)
 	$(SIGNOFF)
 
 # The reports behind the run records and the integration notes: path groups,

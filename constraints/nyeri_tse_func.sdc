@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+# The 1.2 GHz grade sets CLK_PERIOD_PS to 833. The reset and crossing bounds
+# below follow the compute period.
+set clk_period 943
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ctrl_clk -period 5000 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks ctrl_clk]
@@ -67,16 +73,16 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # arcs the direct-reset logic (south_valid, reg_ack, reg_irq and the south
 # handshake). The bound covers the clear pins, and the integrator times the
 # clear arcs as asynchronous. The test-mode bypass is timed in shift mode.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -async_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] -to [all_registers -async_pins]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 
 # CLOCK CROSSINGS
 # clk and ctrl_clk are asynchronous, and every crossing passes a synchronizer
 # or a bus qualified by one. Setup is bounded by one compute period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 # Same bound in the other direction.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 # No hold relation exists between the asynchronous clocks.

@@ -133,3 +133,9 @@ set scan_enable_fanout 24
 set scan_row_band 2.16                     ;# serpentine band height
 set recover_headroom_units {u_csr. u_regport.} ;# their logic keeps the timing ECO's flavours
 set recover_slew_ceiling 288.0             ;# most slew on a changed cell's nets, 10% below 320
+
+# SPEED GRADE
+# A faster grade's own settings, by stage, in the file that make names
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

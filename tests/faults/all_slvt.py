@@ -3,9 +3,11 @@ import sys
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # Every standard cell of the routed DEF becomes its SLVT twin, as a flow that
 # lists the SLVT libraries first would leave it.
-PATH = "build/pnr/6_final.def"
+PATH = f"{ROOT}/pnr/6_final.def"
 
 text = read(PATH)
 start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")

@@ -3,11 +3,13 @@ import sys
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # One flop of chain 2 takes its scan input from the flop at the same place
 # in chain 5, as a stitching by location that crossed into the neighbouring
 # chain would leave it. Both chains are on clk.
-NETLIST = "build/pnr/6_final.v"
-CHAINS = "build/pnr/3_place.scan_chains.txt"
+NETLIST = f"{ROOT}/pnr/6_final.v"
+CHAINS = f"{ROOT}/pnr/3_place.scan_chains.txt"
 BROKEN, DONOR, POSITION = 2, 5, 100
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 

@@ -4,6 +4,8 @@ from collections import Counter
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # The leaf clock net with the most sinks is detoured, so that its wire is
 # DETOUR times as long: its resistance and capacitance scale by that factor
 # in every corner's SPEF, as in a route that went around a blockage.
@@ -43,7 +45,7 @@ def detour(block):
 
 chosen = None
 for corner in CORNERS:
-    path = f"build/pnr/6_final.{corner}.spef"
+    path = f"{ROOT}/pnr/6_final.{corner}.spef"
     text = read(path)
     names, sinks = leaf_nets(text)
     if chosen is None:

@@ -3,10 +3,12 @@ import sys
 
 from damage import natural, read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # The second weight macro is placed in W0's orientation (S) in place of its
 # plan (FS), as if its line had been copied without the flip.
 MASTER = "fakeram7_256x256"
-STAGES = ["build/pnr/2_1_floorplan.def", "build/pnr/3_place.def"]
+STAGES = [f"{ROOT}/pnr/2_1_floorplan.def", f"{ROOT}/pnr/3_place.def"]
 
 for path in STAGES:
     text = read(path)

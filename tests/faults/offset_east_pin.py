@@ -3,9 +3,11 @@ import sys
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # One east pin of the abstract moves up by one M4 track (0.048 um), off the
 # y span of its west twin.
-PATH = "build/views/nyeri_tse.lef"
+PATH = f"{ROOT}/views/nyeri_tse.lef"
 PIN = "east_data[5]"
 TRACK = 0.048
 

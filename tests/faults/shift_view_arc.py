@@ -3,9 +3,11 @@ import sys
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # The clock-to-output arc of one east pin in the typical view is 15 ps late,
 # as in a view kept from before the last change to the block.
-PATH = "build/views/nyeri_tse_tt.lib"
+PATH = f"{ROOT}/views/nyeri_tse_tt.lib"
 PIN = "east_valid"
 CLOCK = "clk"
 SHIFT_PS = 15.0

@@ -1,10 +1,13 @@
+import sys
 import re
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # The west input budget of the stand-alone SDC at SS is 10 ps tighter, as in
 # a file resolved on an earlier layout whose reference register arrived later.
-PATH = "build/views/nyeri_tse_func_ss.sdc"
+PATH = f"{ROOT}/views/nyeri_tse_func_ss.sdc"
 TIGHTER_PS = 10.0
 
 text = read(PATH)

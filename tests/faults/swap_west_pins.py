@@ -3,9 +3,11 @@ import sys
 
 from damage import read, write
 
+ROOT = sys.argv[1] if len(sys.argv) > 1 else "build"  # build folder of the grade under test
+
 # Two neighbouring bits of the west bus change places, as a pin script that
 # counts the bus bits off by one would leave them.
-PATH = "build/pnr/6_final.def"
+PATH = f"{ROOT}/pnr/6_final.def"
 PINS = ("west_data[3]", "west_data[4]")
 
 text = read(PATH)
