@@ -311,6 +311,12 @@ Requests that meet
   the compute side completes its half of the handshake. A write may or may
   not take effect.
 - A reset of the compute domain during an access: the port answers with
-  read data 0 and sets PORT_STATUS.noresp. Once the compute domain leaves
+  read data 0 and sets PORT_STATUS.noresp once it has seen the compute
+  domain down for 7 ``ctrl_clk`` cycles. Once the compute domain leaves
   reset it serves no request until it has seen the request low, so a stale
   request is never performed.
+- A reset of the compute domain that ends before the port has seen it (a
+  pulse shorter than its synchronizer's delay) and an access in the first
+  cycles after it: the access is either served normally or refused with
+  PORT_STATUS.noresp, never both. A write is performed exactly when
+  noresp stays clear.

@@ -23,6 +23,7 @@ module tse_regport (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5453_4531;
+  localparam int DOWN_CYCLES = 7;         // longer than the late low pulse of a short compute reset
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -44,6 +45,7 @@ module tse_regport (
   logic        local_access;
   logic        status_write;
   logic        launch;
+  logic [2:0]  down_count;
 
   // SYNCHRONIZERS
   tse_sync u_ack_sync (
@@ -63,6 +65,21 @@ module tse_regport (
     .d   (irq_level),
     .q   (irq_sync)
   );
+
+  // COMPUTE DOMAIN DOWN
+  // A compute reset shorter than the synchronizer's delay reaches up_sync
+  // only after the compute side has left reset, and a request launched in
+  // that window is served. A waiting request is therefore refused only once
+  // up_sync has been low for DOWN_CYCLES cycles; the compute side serves no
+  // request that was already high when it left reset, so up_sync stays low
+  // until the refusal.
+  always_ff @(posedge ctrl_clk) begin
+    if (!rst_n || up_sync) begin
+      down_count <= '0;
+    end else if (down_count != 3'(DOWN_CYCLES)) begin
+      down_count <= down_count + 3'd1;
+    end
+  end
 
   // ACCESS SEQUENCE
   assign local_access = (reg_addr[13:1] == 13'd0);
@@ -111,7 +128,7 @@ module tse_regport (
             if (!cross_we) begin
               rdata_q <= cross_rdata;
             end
-          end else if (!up_sync) begin
+          end else if (down_count == 3'(DOWN_CYCLES)) begin
             cross_req <= 1'b0;
             noresp    <= 1'b1;
             ack_q     <= 1'b1;
