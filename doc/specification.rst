@@ -431,8 +431,18 @@ Reset of the compute domain alone
   input stage disarms. The weight memories keep their contents, so weights
   need not be loaded again. The pass-through registers have no reset and
   keep forwarding whenever ``clk`` runs. Register accesses to the compute
-  domain while it is in reset are answered by the port at once, with read
-  data 0, and set PORT_STATUS.noresp.
+  domain while it is in reset are answered by the port with read data 0,
+  and set PORT_STATUS.noresp. A new access is answered at once. One that
+  is already waiting is answered once ``compute_up`` has been low at the
+  port for 7 ``ctrl_clk`` cycles, since a compute reset shorter than the
+  synchronizer's delay reaches the port only after the compute side has
+  left reset and may already serve the access. Such a low pulse lasts at
+  most about 6 ``ctrl_clk`` cycles at either grade's period, and the
+  compute side serves no request that was high when it left reset, so a
+  request that it will not serve sees ``compute_up`` low until the port
+  drops it. The 1.2 GHz grade's bench found the race (run T01): with the
+  two clocks at a ratio of exactly 6, a write was performed and also
+  refused.
 
 Reset of the control domain alone
   ``reg_ack`` and ``reg_irq`` fall, and the port is idle once the reset
@@ -606,6 +616,158 @@ of setup uncertainty.
   the pin window, and places the middle register by timing.
 - Register port: the compute side takes address and data only after the
   synchronized request, so these cross as a qualified bus.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, floorplan,
+constraints and flow scripts: the 1.06 GHz block (943 ps) and the 1.2 GHz
+grade (833 ps, ``make GRADE=1200``, configuration ``nyeri_tse_1200``).
+Both have the cell name ``nyeri_tse``, the frozen outline, the pin order
+and the abstract of release 1.3, so the chip places either one in the same
+row. Only the compute period differs. The control clock, scan shift,
+uncertainties, port budgets (in ps), clock targets and every other limit
+are the same, and the constraints take the period from one variable, which
+also sets the reset and crossing bounds that follow it. The grade's own
+settings, where it needs any, stand by stage in a file of their own.
+
+Period budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between registers has 833 ps less 30 ps of uncertainty and the
+capture flop's setup time (25 to 40 ps at SS), about 770 ps for
+clock-to-output, logic and wire with OCV applied. Port paths lose more.
+Their budgets count from the register nearest the mean clock arrival, and
+the timer gives no common-path credit between that register and the port
+register, so the early and late arrivals of the clock at the two differ by
+the OCV spread of the whole tree: 56 ps at SS and 37 ps at FF at the south
+stream's registers in the trial (run T02). The classes below follow the
+pipeline above. Figures are setup slack at SS; release 1.3's are on
+sign-off's parasitics after the leakage recovery, which spends slack down
+to 11 ps on every class that holds logic, and the trial's are after the
+clock tree on estimated wires, with the flow's repairs.
+
+.. list-table:: Setup slack by path class (ps)
+   :header-rows: 1
+
+   * - class
+     - path
+     - 943 ps, R07
+     - 833 ps, T02 after the tree
+   * - SRAM read
+     - weight macro to the row register beside it
+     - 525.8
+     - 446.5
+   * - slice select
+     - row register, 4:1 select, lane weight register
+     - 693.4
+     - 601.9
+   * - activation broadcast
+     - broadcast root to the group and lane registers
+     - 362.1
+     - 241.1
+   * - lane multiply
+     - weight and activation registers to the product register (8 x 8)
+     - 11.2
+     - 14.0
+   * - saturating accumulate
+     - product register to the 24-bit accumulator
+     - 11.2
+     - 16.4
+   * - conditioning
+     - carry-save pair to the rounded result
+     - 11.1
+     - 17.6
+   * - gate lanes
+     - gate unit stages
+     - 11.0
+     - 14.2
+   * - mask lanes
+     - bin times mask into the product register
+     - 11.4
+     - 14.3
+   * - pass-through
+     - middle register to the east register
+     - 714.8
+     - 591.6
+   * - west input
+     - 380 ps outside
+     - 219.8
+     - 172.4
+   * - east output
+     - 380 ps outside
+     - 307.9
+     - 191.5
+   * - south input
+     - 520 ps outside
+     - 12.8
+     - 15.8
+   * - south output
+     - 520 ps outside
+     - 17.5
+     - 18.0
+
+The logic classes close at 833 ps by sizing and flavour alone. They held
+18 to 22 levels at 943 ps as well, and the repairs at the trial's
+placement and tree brought them from -45 ps (one lane multiplier behind a
+weak repair buffer) to 14 ps or more. The leakage recovery then spends what
+is left above its floor, as at 943 ps.
+
+South stream
+~~~~~~~~~~~~
+
+The south stream has 833 - 520 - 30 = 283 ps inside the block each way.
+After the 56-ps spread and the setup time, about 195 ps remain between
+``south_ready`` and a register at SS, and hold at FF needs at least
+37 + 8 ps plus the hold time on every path from it. In release 1.3
+``south_ready`` reached 45 registers, through the credit adder and the head
+register's load enable, in up to seven levels. At 943 ps it kept 18.9 ps
+before the recovery (R02). At 833 ps the same logic missed by 17.5 ps at
+placement (run T01), and on global routes the flow could not repair hold
+on its short branches at FF without breaking setup on its long ones at SS
+(-15.2 ps hold against +4.3 ps setup on ``u_mask_applier.credit_used``),
+so the route stage stopped.
+
+From release 1.4 the mask applier sends from two output slots in turn. A
+slot is refilled from the queue only in a cycle after it was sent, while
+the other slot is on the port, so ``south_ready`` reaches only the read
+pointer, the two slot flags and the flag that returns a sent bin's credit
+one cycle later. It also ends a frame in the sequencer with the last bin.
+The late credit return holds each credit a cycle longer, so the mask
+applier has five credits and room for five bins (three queue entries and
+two slots), and keeps one bin a cycle. An accepted bin reaches the port in
+the same three cycles as before. The outputs now pass a 2:1 select behind
+the slots, which the 283 ps of the south outputs leave room for. The change
+serves both grades.
+
+Threshold voltage and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and SLVT as for the 1.06 GHz block, and the repairs
+size within all three flavours. The trial's placement held 7.3% SLVT of
+59,642 cells (run T02), and the leakage recovery then moves cells with
+slack to higher flavours with the same guard bands (10 ps of setup at SS
+and 5 ps of hold at FF at sign-off). SLVT stays under the 25% bar with
+room to spare, so no flavour is barred.
+
+The clock tree is the 1.06 GHz block's: the same trunk, taps, gate copies
+and balancing. Insertion delay and skew do not depend on the period, so
+the 350-ps and 80-ps targets are met as before and are measured on each
+grade's layout by the own clock check. A faster tree would shrink the OCV
+spread that the port paths carry (about a fifth of the insertion delay),
+but the south stream closes without it.
+
+Two fast instances side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+East outputs and west inputs each have 380 ps outside the block, which
+allows 423 ps inside the block on each side. The budgets alone therefore do
+not make the hop between two abutted instances: two paths at their budgets
+would need 846 ps against the 803 ps that the period leaves. The hop is met
+because both paths are short, a register and the pin buffer on each side.
+In the trial they took about 232 ps (east) and 251 ps (west), which leaves
+about 320 ps. The abutment check times the hop from the timing views of two
+fast instances at SS and FF.
 
 Floorplan
 ---------

@@ -20,7 +20,7 @@ module tse_mask_applier (
   input  logic        south_ready
 );
 
-  localparam int CREDITS = 4;             // full rate with the 3-cycle input latency
+  localparam int CREDITS = 5;             // full rate with the 3-cycle input latency and the late return
 
   logic        pipe_clk;
   logic        pipe_enable;
@@ -42,9 +42,14 @@ module tse_mask_applier (
   logic [15:0] masked_re;
   logic [15:0] masked_im;
 
-  logic        head_valid;
   logic        pop;
-  logic        take;
+  logic        pop_q;
+  logic        fill;
+  logic [32:0] fill_data;
+  logic [1:0]  slot_valid;
+  logic [32:0] slot_data [2];
+  logic        read_slot;
+  logic        write_slot;
   logic [32:0] queue [3];
   logic [32:0] queue_oldest;
   logic [1:0]  queue_count;
@@ -53,7 +58,7 @@ module tse_mask_applier (
   logic        queue_filled;
 
   // CLOCK GATE
-  assign pipe_enable = in_valid | bin_valid | product_valid | head_valid | queue_filled | ~in_ready | ~rst_n;
+  assign pipe_enable = in_valid | bin_valid | product_valid | (|slot_valid) | queue_filled | pop_q | ~in_ready | ~rst_n;
 
   tse_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -64,10 +69,11 @@ module tse_mask_applier (
 
   // CREDITS
   // A bin is accepted only while every bin in flight has a place in the
-  // output buffer, so the pipeline never stalls and south_ready reaches only
-  // the buffer's own registers.
+  // output queue or the output slots, so the pipeline never stalls. A sent
+  // bin returns its credit one cycle after the transfer, which keeps
+  // south_ready off the counter.
   assign accept = in_valid & in_ready;
-  assign credit_used_next = credit_used + {2'd0, accept} - {2'd0, pop};
+  assign credit_used_next = credit_used + {2'd0, accept} - {2'd0, pop_q};
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -116,11 +122,10 @@ module tse_mask_applier (
   assign masked_im = product_im[23:8] + {15'd0, product_im[7] & (product_im[8] | (|product_im[6:0]))};
 
   // OUTPUT QUEUE
-  // Every rounded bin is written to the queue, and the head register takes
-  // the oldest queued bin, bypassing the queue when it is empty.
-  assign pop = head_valid & south_ready;
+  // Every rounded bin is written to the queue, and the next output slot
+  // takes the oldest queued bin, bypassing the queue when it is empty.
   assign queue_filled = queue_count != 2'd0;
-  assign take = (~head_valid | pop) & (queue_filled | product_valid);
+  assign fill = ~slot_valid[write_slot] & (queue_filled | product_valid);
 
   for (genvar entry = 0; entry < 3; entry++) begin : g_queue
     logic entry_clk;
@@ -150,19 +155,16 @@ module tse_mask_applier (
       queue_write <= '0;
       queue_read <= '0;
     end else begin
-      queue_count <= queue_count + {1'b0, product_valid} - {1'b0, take};
+      queue_count <= queue_count + {1'b0, product_valid} - {1'b0, fill};
       if (product_valid) begin
         queue_write <= next_index(queue_write);
       end
-      if (take) begin
+      if (fill) begin
         queue_read <= next_index(queue_read);
       end
     end
   end
 
-  // HEAD REGISTER
-  // An accepted bin reaches the head three cycles later when the queue is
-  // empty.
   always_comb begin
     case (queue_read)
       2'd0: queue_oldest = queue[0];
@@ -171,26 +173,52 @@ module tse_mask_applier (
     endcase
   end
 
+  assign fill_data = queue_filled ? queue_oldest : {product_last, masked_re, masked_im};
+
+  // OUTPUT SLOTS
+  // Two slots take turns on the south stream. A sent slot is refilled from
+  // the next cycle on, while the other one is on the port, so south_ready
+  // reaches only the slot flags, the read pointer and the credit return. An
+  // accepted bin reaches a slot three cycles later when the queue is empty.
+  assign pop = slot_valid[read_slot] & south_ready;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        valid;
+    logic [32:0] data;
+
+    always_ff @(posedge pipe_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        data <= '0;
+      end else if (fill && write_slot == 1'(slot)) begin
+        valid <= 1'b1;
+        data <= fill_data;
+      end else if (pop && read_slot == 1'(slot)) begin
+        valid <= 1'b0;
+      end
+    end
+
+    assign slot_valid[slot] = valid;
+    assign slot_data[slot] = data;
+  end
+
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      south_last <= 1'b0;
-      south_data <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
+      pop_q <= 1'b0;
     end else begin
-      head_valid <= take | (head_valid & ~pop);
-      if (take) begin
-        if (queue_filled) begin
-          {south_last, south_data} <= queue_oldest;
-        end else begin
-          {south_last, south_data} <= {product_last, masked_re, masked_im};
-        end
-      end
+      read_slot <= read_slot ^ pop;
+      write_slot <= write_slot ^ fill;
+      pop_q <= pop;
     end
   end
 
+  assign {south_last, south_data} = slot_data[read_slot];
+
   // The direct reset drops south_valid with the clock stopped, and the
-  // synchronous reset keeps it low until the head register has been cleared.
-  assign south_valid = head_valid & rst_direct_n & rst_n;
+  // synchronous reset keeps it low until the slots have been cleared.
+  assign south_valid = slot_valid[read_slot] & rst_direct_n & rst_n;
 
   function automatic logic [1:0] next_index(input logic [1:0] index);
     return (index == 2'd2) ? 2'd0 : index + 2'd1;
