@@ -130,3 +130,23 @@ named in their record.
      - 0
      - 45,389 die
      - ``r07_release_1_3.rst``
+   * - T01
+     - 1.2 GHz trial, c433001 RTL on ac17670
+     - global route (stopped)
+     - +4.3 (SS)
+     - 0
+     - -15.2 (FF)
+     - 0
+     -
+     - 45,389 die
+     - ``t01_fast_trial.rst``
+   * - T02
+     - 1.2 GHz trial, 50e5949 (output slots, refusal after 7 cycles)
+     - detailed route
+     - +8.5 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``t01_fast_trial.rst``
