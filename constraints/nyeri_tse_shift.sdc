@@ -28,10 +28,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM views are typical only, so the macros get twice the cell derate.
+# The SRAM views are typical only, so the macros get twice the cell derate,
+# and their setup and hold times grow by the same 10%.
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
