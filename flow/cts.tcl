@@ -173,11 +173,14 @@ foreach gate $gates {
   foreach name [lrange $order 1 end] {
     set loads [dict get $by_tap $name]
     if {[llength $loads] < $gate_copy_least} { continue }
-    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_[llength $gate_copies]]
+    # A copy is named after its gate, so that constraints and the sign-off
+    # configuration can name a gate with its copies.
+    set copy_name [$gate getName]_copy[expr {[llength $gate_copies] + 1}]
+    set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block clock_gate_copy_[llength $gate_copies]_out]
+    set net [odb::dbNet_create $block ${copy_name}_out]
     [$copy findITerm GCLK] connect $net
     [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
     foreach iterm $loads {

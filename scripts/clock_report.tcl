@@ -70,7 +70,7 @@ if {[catch {
   }
   # A clock gate's enable can be an endpoint of an input path, and a gate
   # has no place in the port window.
-  set port_registers [lsearch -all -inline -not -regexp [lsort -unique $port_registers] {^$|\.u_cell$|^clock_gate_copy_}]
+  set port_registers [lsearch -all -inline -not -regexp [lsort -unique $port_registers] {^$|\.u_cell(_copy[0-9]+)?$}]
   if {[llength $port_registers] == 0} { error "no register on the clk ports" }
 
   # LATENCIES

@@ -18,7 +18,7 @@ set classes {
   sequencer        {u_sequencer\..*}                        {u_sequencer\..*}
   embed            {u_embed\..*}                            {u_embed\..*}
   sram_inputs      {}                                       {.*u_macro}
-  clock_gates      {}                                       {.*(gate_copy|u_cell).*}
+  clock_gates      {}                                       {.*u_cell.*}
   pass_through     {}                                       {u_stream_out\..*}
   west_in          {port:west_.*}                           {}
   east_out         {}                                       {port:east_.*}
@@ -66,7 +66,7 @@ if {[catch {
   read_kit_lef
   read_corner_liberty {ss SS}
   read_db $in_db
-  set ::clock_tree_built [expr {[llength [get_cells -quiet -regexp {.*clkbuf.*|.*clock_gate_copy.*}]] > 0}]
+  set ::clock_tree_built [expr {[llength [get_cells -quiet -regexp {.*clkbuf.*|.*u_cell_copy.*}]] > 0}]
   if {$spef_stem ne ""} {
     read_spef $spef_stem.ss.spef
     set source "parasitics from $spef_stem.ss.spef"
