@@ -61,7 +61,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl) $(GRADE
 
 include tools/tools.mk
 
-.PHONY: path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: signoff-grade ci-layout path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -312,6 +312,8 @@ bench: $(DESIGN_JSON)
 	done < $(BENCH)/runs.txt
 
 # CONTINUOUS INTEGRATION
+# The function checks run once, on the 1.06 GHz configuration, with the
+# fast grade's bench runs beside them, and the layout steps for each grade.
 ci-function: $(DESIGN_JSON)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP).function
 
@@ -322,7 +324,12 @@ floorplan-check: place
 ci-scan: $(PNR)/3_place.v
 	$(MAKE) $(OWN)/scan.pass SCAN_NETLIST=$(PNR)/3_place.v
 
-ci: ci-function synth place equivalence early floorplan-check ci-scan
+ci-layout: synth place equivalence early floorplan-check ci-scan
+
+ci: ci-function
+	$(MAKE) --no-print-directory bench GRADE=1200
+	$(MAKE) --no-print-directory ci-layout
+	$(MAKE) --no-print-directory ci-layout GRADE=1200
 
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
@@ -730,8 +737,15 @@ check-handoff:
 	  --settings flow/settings.tcl --pin-order doc/pin_order.rst
 
 # SIGN-OFF
-signoff: gds checks equivalence handoff $(DESIGN_JSON)
+# make signoff signs off both grades, one after the other; signoff-grade
+# signs off the one that GRADE names.
+signoff-grade: gds checks equivalence handoff $(DESIGN_JSON)
 	$(SIGNOFF)
+
+signoff: signoff-grade
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory signoff-grade GRADE=1200
+endif
 
 # The reports behind the run records and the integration notes: path groups,
 # leakage by flavour, the drop at wider chip pitches and the power at the
