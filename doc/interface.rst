@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - compute clock, 943 ps
+     - compute clock, 943 ps (833 ps in the 1.2 GHz grade)
    * - rst_n
      - in
      - 1
@@ -315,8 +315,14 @@ Requests that meet
   domain down for 7 ``ctrl_clk`` cycles. Once the compute domain leaves
   reset it serves no request until it has seen the request low, so a stale
   request is never performed.
+- A reset of the compute domain during a WEIGHT write of part 7: the row
+  may be committed to the SRAM even when the port answers with noresp, and
+  the reset clears the staging register. Software writes the whole row
+  again from part 0.
 - A reset of the compute domain that ends before the port has seen it (a
   pulse shorter than its synchronizer's delay) and an access in the first
   cycles after it: the access is either served normally or refused with
   PORT_STATUS.noresp, never both. A write is performed exactly when
-  noresp stays clear.
+  noresp stays clear, and a read served without noresp returns the
+  register's value, even when the reset comes after the compute side has
+  answered it.

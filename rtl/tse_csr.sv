@@ -132,7 +132,6 @@ module tse_csr (
       state       <= ACCESS_IDLE;
       seen_low    <= 1'b0;
       ack_q       <= 1'b0;
-      rdata_q     <= 32'd0;
       weight_ce   <= 1'b0;
       weight_we   <= 1'b0;
       aux_ce      <= 1'b0;
@@ -154,11 +153,7 @@ module tse_csr (
         end
 
         ACCESS_EXEC: begin
-          rdata_q <= 32'd0;
-          state   <= ACCESS_DONE;
-          if (read_ok) begin
-            rdata_q <= register_value;
-          end
+          state <= ACCESS_DONE;
           if (write_ok && in_weight && access_addr[2:0] == 3'd7) begin
             weight_ce <= 1'b1;
             weight_we <= 1'b1;
@@ -181,13 +176,6 @@ module tse_csr (
           wait_count <= wait_count - 2'd1;
           if (wait_count == 2'd0) begin
             state <= ACCESS_DONE;
-            if (wait_weight) begin
-              rdata_q <= weight_rdata;
-            end else if (aux_bank) begin
-              rdata_q <= aux_half ? aux1_rdata[63:32] : aux1_rdata[31:0];
-            end else begin
-              rdata_q <= aux_half ? aux0_rdata[63:32] : aux0_rdata[31:0];
-            end
           end
         end
 
@@ -207,6 +195,24 @@ module tse_csr (
       if (!rst_direct_n) begin
         ack_q    <= 1'b0;
         seen_low <= 1'b0;
+      end
+    end
+  end
+
+  // READ DATA
+  // The read data has no reset. A compute reset just after the acknowledge
+  // has left drops the acknowledge at once, but the port may already have
+  // sampled it and must then take the data of its own read.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS_EXEC) begin
+      rdata_q <= read_ok ? register_value : 32'd0;
+    end else if (state == ACCESS_WAIT && wait_count == 2'd0) begin
+      if (wait_weight) begin
+        rdata_q <= weight_rdata;
+      end else if (aux_bank) begin
+        rdata_q <= aux_half ? aux1_rdata[63:32] : aux1_rdata[31:0];
+      end else begin
+        rdata_q <= aux_half ? aux0_rdata[63:32] : aux0_rdata[31:0];
       end
     end
   end
