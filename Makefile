@@ -333,11 +333,12 @@ ci: ci-function
 
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
-# and the four-state check of the RTL after reset.
+# the four-state check of the RTL after reset, and the register port against
+# compute resets.
 # Each check-NAME target judges the files already built and rebuilds nothing,
 # so that it also runs in a copy that holds only some of the built files. The
 # stamped NAME.pass targets bring their inputs up to date and then call it.
-.PHONY: check-floorplan check-clock check-vt check-xcheck check-scan check-pins check-views check-abutment
+.PHONY: check-floorplan check-clock check-vt check-xcheck check-port check-scan check-pins check-views check-abutment
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
@@ -391,6 +392,28 @@ check-xcheck:
 $(OWN)/xcheck.pass: $(OWN)/xcheck.sha
 	@$(MAKE) --no-print-directory check-xcheck
 	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log > $@
+
+# REGISTER PORT AND COMPUTE RESETS
+# The port and the compute registers at the grade's period, with compute
+# resets of many widths and phases around register writes and reads. Every
+# access must be answered, and either performed or refused with noresp.
+PORT_TOP = nyeri_tse_port_tb
+PORT_FILES = tests/port/$(PORT_TOP).sv rtl/tse_regport.sv rtl/tse_csr.sv rtl/tse_reset_sync.sv rtl/tse_sync.sv \
+	rtl/tse_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v
+
+$(OWN)/port.sha: FORCE
+	$(call stamp,$@,$(PORT_FILES) tools/tools.mk,$(SIMULATOR_VERSION) clk period $(CLK_PERIOD_NS) ns)
+
+check-port:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/port.log
+	$(call simulate,$(PORT_TOP),$(PORT_FILES),,$(OWN)/port.log) || { tail -20 $(OWN)/port.log; exit 1; }
+	@! grep -q '^PORT FAIL' $(OWN)/port.log || { tail -20 $(OWN)/port.log; exit 1; }
+	@grep '^PORT PASS' $(OWN)/port.log || { tail -20 $(OWN)/port.log; echo "PORT FAIL no verdict"; exit 1; }
+
+$(OWN)/port.pass: $(OWN)/port.sha
+	@$(MAKE) --no-print-directory check-port
+	@grep '^PORT PASS' $(OWN)/port.log > $@
 
 # SCAN SHIFT
 # Shift through every scan chain of the routed netlist, in the order of the
@@ -493,7 +516,7 @@ check-lef:
 	@test -f "$(LEF_BEFORE)" || { echo "LEF FAIL LEF_BEFORE names no file" >&2; exit 1; }
 	@$(PYTHON) scripts/lef_compare.py $(LEF_BEFORE) $(VIEW_LEF)
 
-checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/scan.pass $(OWN)/pins.pass \
+checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/port.pass $(OWN)/scan.pass $(OWN)/pins.pass \
 	$(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass
 
 # PATH GROUPS AND FEED PITCH

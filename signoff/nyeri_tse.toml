@@ -45,6 +45,12 @@ command = "make check-xcheck THREADS=4"
 says = "XCHECK FAIL after reset"
 
 [[fault]]
+name = "port_early_refusal"
+patch = "tests/faults/port_early_refusal.patch"
+command = "make check-port THREADS=4"
+says = "write performed and refused with noresp"
+
+[[fault]]
 name = "scan_input_from_other_chain"
 build = "python3 tests/faults/cross_scan_chains.py"
 command = "make check-scan THREADS=4"

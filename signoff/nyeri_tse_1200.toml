@@ -46,6 +46,12 @@ command = "make check-xcheck GRADE=1200 THREADS=4"
 says = "XCHECK FAIL after reset"
 
 [[fault]]
+name = "port_early_refusal"
+patch = "tests/faults/port_early_refusal.patch"
+command = "make check-port GRADE=1200 THREADS=4"
+says = "write performed and refused with noresp"
+
+[[fault]]
 name = "scan_input_from_other_chain"
 build = "python3 tests/faults/cross_scan_chains.py build/1200"
 command = "make check-scan GRADE=1200 THREADS=4"
