@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 # matched by the other word.
 set classes {
   sram_read        {u_weight_mem\.g_bank.*u_macro}          {u_weight_mem\..*row_q.*}
+  act_aux_read     {u_(act|aux)_mem\..*u_macro}             {}
   slice_weight     {u_weight_mem\..*row_q.*}                {.*u_lane\.weight_q.*}
   broadcast        {u_sequencer\..*}                        {.*(group_act|u_lane\.act_q).*}
   lane_multiply    {.*u_lane\.(weight_q|act_q).*}           {.*u_lane\.product_q.*}
