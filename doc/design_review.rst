@@ -8,7 +8,7 @@ first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
 recovery) added SR-7 and SR-8, and release 1.2 (spare cells and the mask
 floor made in the metal layers) SR-9 to SR-14. Release 1.3 (a new base
 whose clock tree meets the insertion target by sign-off's parasitics)
-added CR-1 to CR-4.
+added CR-1 to CR-4, and release 1.4 (the 1.2 GHz grade) FR-1 to FR-9.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -282,6 +282,81 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - The clock check takes every register on a ``clk`` port path (117).
      - own clock check on R07
 
+   * - FR-1
+     - Release 1.3's register port answered a write both ways: a compute
+       reset shorter than the port's synchronizer delay, just before the
+       launch, let the compute side perform the write while its late low
+       pulse made the waiting port refuse it with noresp. A directed bench
+       gave it in 207 to 225 of 3,000 trials at 943 ps and 166 to 195 at
+       833 ps; the locked bench's six offsets hit it only at 833 ps.
+     - high
+     - A waiting access is refused only after 7 control cycles of the
+       compute side down (the late pulse lasts at most 4). Release 1.3 is
+       named as affected in the README and the integration notes.
+     - ``mask_floor`` at 833 and 943 ps; own check ``make check-port`` at
+       both grades
+   * - FR-2
+     - The crossing list still named the removed head register and the
+       outputs that the slots now drive, and not the slot registers.
+     - medium
+     - The list names the slot registers, and gate copies carry their
+       gate's name so that one entry takes a gate with its copies.
+     - sign-off crossings on both grades (F01, R08)
+   * - FR-3
+     - ``south_ready`` still reaches the sequencer's phase register through
+       the frame end, the longest branch that remains (+2.0 ps at the
+       trial's placement).
+     - medium
+     - Kept combinational, since a registered frame end moves LAST_LATENCY
+       and the point where the next frame is taken. The branch is judged
+       on each routed layout.
+     - path class south input and sign-off setup at SS and hold at FF on
+       F01
+   * - FR-4
+     - The period budget left out the clock-gate enables (-220.6 ps at
+       T01's tree before repair), the SRAM inputs and the other macro
+       reads, the sequencer and the embedding unit, and did not mark the
+       SRAM rows as estimates.
+     - medium
+     - The table gives every class that ``make path-classes`` measures, on
+       the fast layout, with the SRAM rows marked.
+     - ``make path-classes GRADE=1200`` on F01
+   * - FR-5
+     - The port spread was quoted as one register's own early-to-late
+       spread (56 and 37 ps) and from the wrong run; the checks take the
+       reference register against the port register (52 ps input setup,
+       39 ps input hold).
+     - low
+     - Figures corrected in the specification.
+     - T01 arrivals
+   * - FR-6
+     - The SRAMs' doubled derate covered their delays but not their 50-ps
+       setup and hold checks, 5 ps kinder than planned.
+     - low
+     - Both checks take 1.10 in the constraints of both modes.
+     - sign-off setup at SS and hold at FF on F01 and R08
+   * - FR-7
+     - The interface and the specification gave only 943 ps and 318,000
+       cycles.
+     - low
+     - The period and the frame bound are given for each grade.
+     - bench goals of each configuration
+   * - FR-8
+     - A compute reset during a WEIGHT part-7 write can commit the row and
+       still answer noresp (110 of 3,000 trials at 833 ps), which the
+       interface did not state.
+     - low
+     - The interface states it: the row is written again from part 0.
+     - none beyond the directed bench; the locked bench does not reset
+       during a commit
+   * - FR-9
+     - The insertion target was claimed for the fast grade without a
+       figure, while the tree is rebuilt on a new placement and release
+       1.3 kept 15.4 ps of margin.
+     - low
+     - The own clock check measures both grades' routed layouts.
+     - own clock check on F01 and R08 at SS, TT and FF
+
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the
 weight-word and cycle table, the accumulator range, the weight and
@@ -304,3 +379,16 @@ the SRAM inputs (no SRAM gate is copied), the abutted hop (a change of
 insertion cancels between two copies of one model, and only the east and
 west port registers' offset enters), and the copies' scan enable, clocks
 and equivalence (a copy adds no flop and takes the gate's own nets).
+
+For release 1.4 the review also worked, and found to close: the register
+budget (763 to 778 ps between registers), the SRAM read with its derate,
+the output slots by cycles and in a directed bench (one bin a cycle, three
+cycles from acceptance to the port, at most five credits, no bin lost or
+sent twice over 2,400 resets in mid-traffic, and a bench that catches four
+or six credits), the 2:1 output select within 228 ps, the SLVT share (at
+most 20.6% even if every added cell were SLVT), the abutted hop (about
++350 ps at 833 ps from R07's check), and the refusal rule (no hang and no
+double answer in 21,000 trials, with 3 cycles of margin). It did not
+simulate a runt pulse on ``rst_n`` that might clear one of the compute
+domain's two reset synchronizers and not the other; the specification sets
+no minimum pulse width, and this stays open.

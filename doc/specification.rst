@@ -352,8 +352,9 @@ zero.
 Timing of a frame
 ~~~~~~~~~~~~~~~~~
 
-The last masked bin leaves within 318,000 ``clk`` cycles (300 us) of the
-frame's last input bin when ``south_ready`` stays high. The planned work is
+The last masked bin leaves within 300 us of the frame's last input bin
+when ``south_ready`` stays high: 318,000 ``clk`` cycles of the 1.06 GHz
+block, 360,000 of the 1.2 GHz grade. The planned work is
 about 183,000 MAC steps a frame. With ``south_ready`` low the output waits,
 and a frame that arrives meanwhile is dropped.
 
@@ -399,7 +400,8 @@ Byte ``j`` of a row is bits ``8j + 7 : 8j``.
 Clocks and resets
 -----------------
 
-``clk`` (943 ps) runs the engine, the streams and the pass-through.
+``clk`` (943 ps, or 833 ps in the 1.2 GHz grade) runs the engine, the
+streams and the pass-through.
 ``ctrl_clk`` (5 ns), asynchronous to it, runs the register port. Each domain
 has its own reset input, asserted low and asynchronously.
 
@@ -440,9 +442,12 @@ Reset of the compute domain alone
   most about 6 ``ctrl_clk`` cycles at either grade's period, and the
   compute side serves no request that was high when it left reset, so a
   request that it will not serve sees ``compute_up`` low until the port
-  drops it. The 1.2 GHz grade's bench found the race (run T01): with the
-  two clocks at a ratio of exactly 6, a write was performed and also
-  refused.
+  drops it. The 1.2 GHz grade's bench found the race (run T01), where
+  the clocks' ratio of exactly 6 brought its offsets into the window. The
+  race is not specific to that ratio: a directed bench that sweeps the
+  width and phase of a compute reset around a write found release 1.3's
+  port performing and refusing the same write in about 7% of trials at
+  943 ps as well, and none with the new port.
 
 Reset of the control domain alone
   ``reg_ack`` and ``reg_irq`` fall, and the port is idle once the reset
@@ -587,14 +592,16 @@ A weight word serves at most 256 steps a frame (128 bins, two phases), so
 1,024 words bound the work near 262,000 steps. The mix above reaches about
 5.8 M multiply-accumulates a frame, against the requirements' upper
 estimate of 7 M, because the GRU, projection and generator words serve few
-steps. The deadline of 300 us is 318,000 cycles, so the planned work keeps
-about 40% margin for the prepare and copy steps, drains and stalls.
+steps. The deadline of 300 us is 318,000 cycles at 943 ps, so the planned
+work keeps about 40% margin for the prepare and copy steps, drains and
+stalls, and 360,000 cycles at 833 ps leave about 49%.
 
 Pipeline
 --------
 
 Every path is planned for 943 ps at SS, 0.63 V, 100 C with 5% OCV and 30 ps
-of setup uncertainty.
+of setup uncertainty, and checked at 833 ps for the 1.2 GHz grade (section
+Speed grades).
 
 - Weights: SRAM clock-to-output (218 ps in the typical-only view, derated
   by 10%), row register beside the macro, 4:1 slice select, group register,
@@ -640,8 +647,9 @@ clock-to-output, logic and wire with OCV applied. Port paths lose more.
 Their budgets count from the register nearest the mean clock arrival, and
 the timer gives no common-path credit between that register and the port
 register, so the early and late arrivals of the clock at the two differ by
-the OCV spread of the whole tree: 56 ps at SS and 37 ps at FF at the south
-stream's registers in the trial (run T02). The classes below follow the
+the OCV spread of the whole tree. In the trial (run T01) an input from
+``south_ready`` lost 52 ps to it at SS and 39 ps at FF, and an output
+55 ps and 31 ps. The classes below follow the
 pipeline above. Figures are setup slack at SS; release 1.3's are on
 sign-off's parasitics after the leakage recovery, which spends slack down
 to 11 ps on every class that holds logic, and the trial's are after the
@@ -717,9 +725,9 @@ South stream
 ~~~~~~~~~~~~
 
 The south stream has 833 - 520 - 30 = 283 ps inside the block each way.
-After the 56-ps spread and the setup time, about 195 ps remain between
+After the 52-ps spread and the setup time, about 199 ps remain between
 ``south_ready`` and a register at SS, and hold at FF needs at least
-37 + 8 ps plus the hold time on every path from it. In release 1.3
+39 + 8 ps plus the hold time on every path from it. In release 1.3
 ``south_ready`` reached 45 registers, through the credit adder and the head
 register's load enable, in up to seven levels. At 943 ps it kept 18.9 ps
 before the recovery (R02). At 833 ps the same logic missed by 17.5 ps at
@@ -732,7 +740,12 @@ From release 1.4 the mask applier sends from two output slots in turn. A
 slot is refilled from the queue only in a cycle after it was sent, while
 the other slot is on the port, so ``south_ready`` reaches only the read
 pointer, the two slot flags and the flag that returns a sent bin's credit
-one cycle later. It also ends a frame in the sequencer with the last bin.
+one cycle later. It also ends a frame in the sequencer with the last bin
+(``south_done``), whose branch into the sequencer's phase register is the
+longest that remains. That branch is kept combinational, since a
+registered frame end would move LAST_LATENCY and the point where the
+engine takes the next frame by a cycle, and it is judged on each routed
+layout with the south input class below.
 The late credit return holds each credit a cycle longer, so the mask
 applier has five credits and room for five bins (three queue entries and
 two slots), and keeps one bin a cycle. An accepted bin reaches the port in
@@ -751,9 +764,10 @@ and 5 ps of hold at FF at sign-off). SLVT stays under the 25% bar with
 room to spare, so no flavour is barred.
 
 The clock tree is the 1.06 GHz block's: the same trunk, taps, gate copies
-and balancing. Insertion delay and skew do not depend on the period, so
-the 350-ps and 80-ps targets are met as before and are measured on each
-grade's layout by the own clock check. A faster tree would shrink the OCV
+and balancing. Insertion delay and skew do not depend on the period, but
+the tree is built again on each grade's placement, and release 1.3 kept
+only 15.4 ps of the 350-ps target, so the own clock check measures both
+targets on each grade's routed layout. A faster tree would shrink the OCV
 spread that the port paths carry (about a fifth of the insertion delay),
 but the south stream closes without it.
 
