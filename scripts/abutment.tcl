@@ -143,11 +143,18 @@ if {[catch {
   set handle [open $sdc_func]
   set text [string map [list "\\\n" " "] [read $handle]]
   close $handle
+  # The compute period is the one variable that these lines may use.
+  if {![regexp -line {^\s*set clk_period ([0-9.]+)\s*$} $text -> clk_period]} {
+    error "no compute period in $sdc_func"
+  }
+  if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+  }
   set taken {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_timing_derate)\s} $line -> command]
-        && ![string match {*$*} $line]} {
-      puts "ABUTMENT from $sdc_func: [string trim $line]"
+        && ![regexp {\$(?!clk_period\M)} $line]} {
+      puts "ABUTMENT from $sdc_func: [subst -nocommands -nobackslashes [string trim $line]]"
       eval $line
       lappend taken $command
     }
