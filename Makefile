@@ -670,7 +670,7 @@ $(FEED)/%/report.json: $(FEED)/$(TOP)_feed%.toml
 feed-pitch: $(foreach pitch,$(FEED_PITCHES),$(FEED)/$(pitch)/report.json)
 	@for pitch in $(FEED_PITCHES); do \
 	  $(PYTHON) -c 'import json, sys; items = {item["name"]: item["text"] for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]}; \
-	    [print(f"FEED pitch {sys.argv[2]} um {net} {items[f\"drop/{net}\"]}") for net in ("VDD", "VSS")]' \
+	    [print("FEED pitch", sys.argv[2], "um", net, items["drop/" + net]) for net in ("VDD", "VSS")]' \
 	    $(FEED)/$$pitch/report.json $$pitch || { echo "FEED no drop figures at $$pitch um" >&2; exit 1; }; \
 	done
 
