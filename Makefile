@@ -39,7 +39,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR = /opt/signoff
-SIGNOFF = signoff run signoff/$(CONFIG).toml -j $(THREADS)
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 KLAYOUT_VERSION = $(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)')
 
 comma := ,
@@ -761,7 +762,8 @@ check-handoff:
 
 # SIGN-OFF
 # make signoff signs off both grades, one after the other; signoff-grade
-# signs off the one that GRADE names.
+# signs off the one that GRADE names. SIGNOFF_FLAGS=--release applies the
+# release bars.
 signoff-grade: gds checks equivalence handoff $(DESIGN_JSON)
 	$(SIGNOFF)
 
