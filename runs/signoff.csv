@@ -2,16 +2,16 @@ name,figure,value
 nyeri_tse,bench_frame_cycles,183502
 nyeri_tse,bench_mask_latency_cycles,183881
 nyeri_tse,bench_passthrough_cycles,3
-nyeri_tse,cell_area_um2,9791.48
+nyeri_tse,cell_area_um2,9790.44
 nyeri_tse,core_area_um2,44435.6
 nyeri_tse,die_area_um2,45388.9
 nyeri_tse,excepted_endpoints,178
 nyeri_tse,exceptions,9
-nyeri_tse,hold_slack_ns,0.011593
+nyeri_tse,hold_slack_ns,0.007226
 nyeri_tse,max_delays_ns,0.943
 nyeri_tse,period_ns,0.943
-nyeri_tse,power_mw,31.2107
-nyeri_tse,setup_slack_ns,0.011021
-nyeri_tse,synth_cells,53384
-nyeri_tse,timed_endpoints,62955
-nyeri_tse,wire_length_um,510772
+nyeri_tse,power_mw,31.4439
+nyeri_tse,setup_slack_ns,0.011144
+nyeri_tse,synth_cells,53448
+nyeri_tse,timed_endpoints,63146
+nyeri_tse,wire_length_um,501758
