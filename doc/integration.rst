@@ -1,23 +1,57 @@
 Nyeri-TSE integration
 =====================
 
-``nyeri_tse`` is one hard block of 260.928 x 173.952 um, closed flat at
-943 ps (1.06 GHz). The headset SoC places four copies in a row, one per
-enrolled talker. The spectrum stream enters the west copy, passes every copy
+``nyeri_tse`` is one hard block of 260.928 x 173.952 um, closed flat in two
+speed grades: 943 ps (1.06 GHz) and 833 ps (1.2 GHz). The headset SoC places
+four copies in a row, one per enrolled talker. The spectrum stream enters the west copy, passes every copy
 from west to east, and the east pins of each copy land on the west pins of
 the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
 These notes give what the chip must provide around the block. Figures
-named R07 are from release 1.3's layout, R06 from release 1.2's and R04
-from release 1.1's (records in ``runs/``). Release 1.3 is a new base with
-release 1.2's function, the mask floor (MASK_FLOOR) included, and 1,040
-free spare cells. The outline, the pins, the port budgets and the abstract
-are those of release 1.2, so 1.3 goes where 1.2 stood; only the clock
-insertion moves (section Clock).
+named R08 are from release 1.4's 1.06 GHz layout and F01 from its 1.2 GHz
+layout; R07, R06 and R04 are releases 1.3, 1.2 and 1.1 (records in
+``runs/``). Both grades of release 1.4 have release 1.3's function with
+three corrections at the register port and the south stream (section
+Picking a grade), and release 1.3's outline, pins, port budgets and
+abstract, so either goes where 1.3 stood; the clock insertion, the port
+timing and the power differ by grade.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
+
+Picking a grade
+---------------
+
+Both grades are the cell ``nyeri_tse`` with the same LEF abstract (each
+equals release 1.3's, ``make check-lef``), pins, function and register
+map. The chip picks a grade by the files it takes: ``make handoff`` writes
+the 1.06 GHz block's files to ``build/handoff`` and ``make handoff
+GRADE=1200`` the 1.2 GHz grade's to ``build/1200/handoff``, each with its
+own GDS, netlist, SPEF, Liberty views and constraints. The 1.2 GHz grade
+meets every 1.06 GHz target as well (setup only gains at 943 ps, and hold
+does not depend on the period), so it can serve a chip that runs either
+clock; its standard cells leak a third more (443 uW against 334 uW at
+SS). The 1.06 GHz block must not run at 833 ps. All four copies of a row
+should be of one grade, since only two copies of one grade have been
+timed side by side.
+
+Release 1.4 changes the function of release 1.3 in three places, found
+for the 1.2 GHz grade and serving both:
+
+- A waiting register access to the compute domain is refused only after
+  the compute side has been seen down for 7 ``ctrl_clk`` cycles. Release
+  1.3's port could perform a write and also refuse it with
+  PORT_STATUS.noresp when a compute reset shorter than about 5 control
+  cycles came just before the access (about 7% of such timings at
+  943 ps). On release 1.3, software must read a register back before it
+  repeats a write that PORT_STATUS reports as refused.
+- A read that a compute reset meets after the compute side has answered
+  it returns the register's value; release 1.3 could return 0 without
+  noresp.
+- The south stream is sent from two output slots in turn, which keeps
+  ``south_ready`` off all but four registers. The stream's protocol, rate
+  (one bin a cycle) and latency are unchanged.
 
 Placing copies in the row
 -------------------------
@@ -117,54 +151,73 @@ buffer at the pin, so the pin sees almost no wire.
 The functional views give the block's clock insertion as the clock pin's
 clock-tree arcs. The project's clock check gives the arrival at every
 register and SRAM clock pin with the block's 5% derates, on the same
-parasitics as sign-off (R07, release 1.3). Neither figure holds the
-chip's part of the tree, and the chip balances its row on these.
+parasitics as sign-off. Neither figure holds the chip's part of the tree,
+and the chip balances its row on these.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade, corner
      - latest arrival (ps)
      - mean arrival (ps)
      - skew (ps)
-   * - SS
-     - 334.6
-     - 287.6
-     - 31.9
-   * - TT
-     - 258.2
-     - 226.7
-     - 21.8
-   * - FF
-     - 223.5
-     - 195.2
-     - 21.0
+   * - 1.06 GHz (R08), SS
+     - 327.0
+     - 276.3
+     - 39.0
+   * - 1.06 GHz (R08), TT
+     - 254.3
+     - 218.0
+     - 29.3
+   * - 1.06 GHz (R08), FF
+     - 217.1
+     - 187.9
+     - 24.8
+   * - 1.2 GHz (F01), SS
+     - 330.1
+     - 285.1
+     - 40.8
+   * - 1.2 GHz (F01), TT
+     - 257.8
+     - 225.4
+     - 30.2
+   * - 1.2 GHz (F01), FF
+     - 221.8
+     - 194.5
+     - 25.0
 
-Release 1.3's insertion is 17.3 ps less at SS than release 1.2's, read the
-same way (351.9 ps), so a chip balanced on 1.2 must move its taps for 1.3.
-The latest arrival is weight bank 2's clock pin, and the latest register
-arrives at 326.0 ps.
+Each grade's tree is built on its own placement, so the two grades'
+insertions differ by a few ps, and a row of one grade is balanced on that
+grade's figures. Release 1.3 (R07) read 334.6, 287.6 and 31.9 ps at SS.
 
 Every copy has the same tree, so the copies' registers are balanced when the
 chip's tree reaches the four ``clk`` pins at the same time. Any skew between
-neighbouring ``clk`` pins goes straight into the hop between them. In R07 the
-abutment check, with both copies on one clock net, gave these hop slacks:
+neighbouring ``clk`` pins goes straight into the hop between them. The
+abutment check, with two copies of one grade on one clock net and timed
+from that grade's views, gave these hop slacks:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - grade, corner
      - setup (ps)
      - hold (ps)
-   * - SS
-     - +460.5
-     - +240.2
-   * - FF
-     - +696.1
-     - +97.8
+   * - 1.06 GHz (R08), SS
+     - +476.9
+     - +223.1
+   * - 1.06 GHz (R08), FF
+     - +703.3
+     - +92.5
+   * - 1.2 GHz (F01), SS
+     - +335.9
+     - +211.5
+   * - 1.2 GHz (F01), FF
+     - +578.4
+     - +87.5
 
 The chip must keep the skew between neighbouring ``clk`` pins, with its own
-margins, inside the FF hold slack of 97.8 ps.
+margins, inside the FF hold slack of its grade, 92.5 ps (1.06 GHz) or
+87.5 ps (1.2 GHz).
 
 The views store delays and clock latency without derates (their setup and
 hold checks carry the block's derates). At the top the chip propagates its
@@ -190,8 +243,8 @@ alone:
 
 The specification gives the full behaviour (section Clocks and resets).
 
-The block bounds each reset input to its synchronizer's clear pins (943 ps,
-without clock latency). The first stage's clear arc then reaches outputs
+The block bounds each reset input to its synchronizer's clear pins (one
+compute period, 943 or 833 ps, without clock latency). The first stage's clear arc then reaches outputs
 without a register:
 
 .. list-table::
@@ -237,9 +290,10 @@ sees a bin 3 (n - 1) cycles after the first, and the stream leaves the
 fourth copy 12 cycles after it entered the first. The west stream has no
 backpressure.
 
-Each copy computes its masks on its own. In R04 the last masked bin of a
-frame left 183,881 cycles after the frame's last input bin (bench run
-``workload``), against 318,000 cycles.
+Each copy computes its masks on its own. The last masked bin of a frame
+leaves 183,881 cycles after the frame's last input bin (bench run
+``workload``, both grades), against 318,000 cycles at 943 ps and 360,000
+at 833 ps (300 us).
 
 Scan
 ----

@@ -650,76 +650,106 @@ register, so the early and late arrivals of the clock at the two differ by
 the OCV spread of the whole tree. In the trial (run T01) an input from
 ``south_ready`` lost 52 ps to it at SS and 39 ps at FF, and an output
 55 ps and 31 ps. The classes below follow the
-pipeline above. Figures are setup slack at SS; release 1.3's are on
-sign-off's parasitics after the leakage recovery, which spends slack down
-to 11 ps on every class that holds logic, and the trial's are after the
-clock tree on estimated wires, with the flow's repairs.
+pipeline above, with the enables of the clock gates, the SRAM inputs and
+the control units beside it. Figures are setup slack at SS on sign-off's
+parasitics, on the two grades' layouts of release 1.4 (``make
+path-classes``), after the leakage recovery, which spends slack down to
+its floor of 11 ps on every class that holds logic. The SRAM rows rest on
+the typical-only macro views and are estimates.
 
 .. list-table:: Setup slack by path class (ps)
    :header-rows: 1
 
    * - class
      - path
-     - 943 ps, R07
-     - 833 ps, T02 after the tree
-   * - SRAM read
+     - 943 ps, R08
+     - 833 ps, F01
+   * - weight SRAM read (estimate)
      - weight macro to the row register beside it
-     - 525.8
-     - 446.5
+     - 555.8
+     - 443.2
+   * - other SRAM reads (estimate)
+     - activation and aux macros to the sequencer's line buffer
+     - 147.0
+     - 85.0
    * - slice select
      - row register, 4:1 select, lane weight register
-     - 693.4
-     - 601.9
+     - 731.8
+     - 587.3
    * - activation broadcast
      - broadcast root to the group and lane registers
-     - 362.1
-     - 241.1
+     - 421.0
+     - 300.1
    * - lane multiply
      - weight and activation registers to the product register (8 x 8)
-     - 11.2
-     - 14.0
+     - 11.0
+     - 11.0
    * - saturating accumulate
      - product register to the 24-bit accumulator
-     - 11.2
-     - 16.4
+     - 11.1
+     - 11.7
    * - conditioning
      - carry-save pair to the rounded result
+     - 11.2
      - 11.1
-     - 17.6
    * - gate lanes
      - gate unit stages
-     - 11.0
-     - 14.2
+     - 11.2
+     - 11.1
    * - mask lanes
      - bin times mask into the product register
-     - 11.4
-     - 14.3
+     - 11.6
+     - 11.1
+   * - sequencer
+     - layer and loop state
+     - 12.3
+     - 11.5
+   * - embedding unit
+     - square root and reciprocal
+     - 11.2
+     - 11.2
+   * - SRAM inputs (estimate)
+     - address, data and enables into the macros
+     - 32.1
+     - 16.0
+   * - clock-gate enables
+     - enable of a gate or gate copy at its tap
+     - 24.6
+     - 17.7
    * - pass-through
      - middle register to the east register
-     - 714.8
-     - 591.6
+     - 537.9
+     - 603.8
    * - west input
      - 380 ps outside
-     - 219.8
-     - 172.4
+     - 251.3
+     - 96.4
    * - east output
      - 380 ps outside
-     - 307.9
-     - 191.5
+     - 295.2
+     - 177.3
    * - south input
      - 520 ps outside
-     - 12.8
-     - 15.8
+     - 13.1
+     - 13.3
    * - south output
      - 520 ps outside
-     - 17.5
-     - 18.0
+     - 14.5
+     - 11.9
 
-The logic classes close at 833 ps by sizing and flavour alone. They held
-18 to 22 levels at 943 ps as well, and the repairs at the trial's
-placement and tree brought them from -45 ps (one lane multiplier behind a
-weak repair buffer) to 14 ps or more. The leakage recovery then spends what
-is left above its floor, as at 943 ps.
+A clock gate's enable is captured at the gate, whose clock arrives about
+150 ps before the registers' below it, so an enable path has about 150 ps
+less than a path between registers. Before its repair, the trial's tree
+stage read -220.6 ps on one copy's enable (T01). The west input's slack
+at 833 ps includes hold buffers, which the fast layout needed on the
+west bus.
+
+The logic classes close at 833 ps by sizing and flavour alone. They hold
+14 to 22 levels at both periods, and the repairs at the trial's placement
+and tree brought them from -45 ps (one lane multiplier behind a weak
+repair buffer) to 14 ps or more before routing (runs T01 and T02). The
+leakage recovery then spends what is left above its floor, as at 943 ps,
+and so keeps more cells in LVT and SLVT at 833 ps (section below).
 
 South stream
 ~~~~~~~~~~~~
@@ -760,14 +790,17 @@ Synthesis maps to LVT and SLVT as for the 1.06 GHz block, and the repairs
 size within all three flavours. The trial's placement held 7.3% SLVT of
 59,642 cells (run T02), and the leakage recovery then moves cells with
 slack to higher flavours with the same guard bands (10 ps of setup at SS
-and 5 ps of hold at FF at sign-off). SLVT stays under the 25% bar with
-room to spare, so no flavour is barred.
+and 5 ps of hold at FF at sign-off). F01 keeps 4.6% SLVT of 65,459 cells
+and 9.9% LVT, against 3.2% and 6.3% in R08, and its cells leak 443 uW at
+SS against 334 uW. SLVT stays under the 25% bar with room to spare, so no
+flavour is barred.
 
 The clock tree is the 1.06 GHz block's: the same trunk, taps, gate copies
 and balancing. Insertion delay and skew do not depend on the period, but
 the tree is built again on each grade's placement, and release 1.3 kept
 only 15.4 ps of the 350-ps target, so the own clock check measures both
-targets on each grade's routed layout. A faster tree would shrink the OCV
+targets on each grade's routed layout: 330.1 ps and 40.8 ps at SS in F01,
+327.0 ps and 39.0 ps in R08. A faster tree would shrink the OCV
 spread that the port paths carry (about a fifth of the insertion delay),
 but the south stream closes without it.
 
@@ -779,9 +812,9 @@ allows 423 ps inside the block on each side. The budgets alone therefore do
 not make the hop between two abutted instances: two paths at their budgets
 would need 846 ps against the 803 ps that the period leaves. The hop is met
 because both paths are short, a register and the pin buffer on each side.
-In the trial they took about 232 ps (east) and 251 ps (west), which leaves
-about 320 ps. The abutment check times the hop from the timing views of two
-fast instances at SS and FF.
+The abutment check times the hop from the timing views of two fast
+instances: +335.9 ps of setup at SS and +87.5 ps of hold at FF in F01
+(R08: +476.9 and +92.5 ps).
 
 Floorplan
 ---------
