@@ -170,6 +170,14 @@ module nyeri_tse_port_tb;
     end
   end
 
+  // COMPUTE SIDE UP
+  // compute_up may fall only with the compute reset, never during an access.
+  always @(negedge compute_up) begin
+    if (rst_n === 1'b1) begin
+      fail($sformatf("at %0.3f ns", $realtime), "compute_up fell without a compute reset", 1'b0);
+    end
+  end
+
   // ACCESS
   // The request rises at the next falling edge of ctrl_clk, and the answer
   // is read at falling edges.
