@@ -334,12 +334,12 @@ ci: ci-function
 
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
-# the four-state check of the RTL after reset, and the register port against
-# compute resets.
+# the four-state check of the RTL after reset, the register port against
+# compute resets, and the south stream of the mask applier.
 # Each check-NAME target judges the files already built and rebuilds nothing,
 # so that it also runs in a copy that holds only some of the built files. The
 # stamped NAME.pass targets bring their inputs up to date and then call it.
-.PHONY: check-floorplan check-clock check-vt check-xcheck check-port check-scan check-pins check-views check-abutment
+.PHONY: check-floorplan check-clock check-vt check-xcheck check-port check-south check-scan check-pins check-views check-abutment
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/2_1_floorplan.def --placed $(PNR)/3_place.def
@@ -415,6 +415,29 @@ check-port:
 $(OWN)/port.pass: $(OWN)/port.sha
 	@$(MAKE) --no-print-directory check-port
 	@grep '^PORT PASS' $(OWN)/port.log > $@
+
+# SOUTH STREAM
+# The mask applier at the grade's period against a reference model, with
+# full-rate traffic, random and long stalls, sparse bursts that leave a bin
+# waiting alone behind a stopped clock, and resets in traffic. No bin may be
+# lost, duplicated, reordered or sent from before a reset.
+SOUTH_TOP = nyeri_tse_south_tb
+SOUTH_FILES = tests/south/$(SOUTH_TOP).sv rtl/tse_mask_applier.sv rtl/tse_reset_sync.sv rtl/tse_clock_gate.sv \
+	tb/models/ICGx1_ASAP7_75t_L.v
+
+$(OWN)/south.sha: FORCE
+	$(call stamp,$@,$(SOUTH_FILES) tools/tools.mk,$(SIMULATOR_VERSION) clk period $(CLK_PERIOD_NS) ns)
+
+check-south:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/south.log
+	$(call simulate,$(SOUTH_TOP),$(SOUTH_FILES),,$(OWN)/south.log) || { tail -20 $(OWN)/south.log; exit 1; }
+	@! grep -q '^SOUTH FAIL' $(OWN)/south.log || { tail -20 $(OWN)/south.log; exit 1; }
+	@grep '^SOUTH PASS' $(OWN)/south.log || { tail -20 $(OWN)/south.log; echo "SOUTH FAIL no verdict"; exit 1; }
+
+$(OWN)/south.pass: $(OWN)/south.sha
+	@$(MAKE) --no-print-directory check-south
+	@grep '^SOUTH PASS' $(OWN)/south.log > $@
 
 # SCAN SHIFT
 # Shift through every scan chain of the routed netlist, in the order of the
@@ -517,8 +540,8 @@ check-lef:
 	@test -f "$(LEF_BEFORE)" || { echo "LEF FAIL LEF_BEFORE names no file" >&2; exit 1; }
 	@$(PYTHON) scripts/lef_compare.py $(LEF_BEFORE) $(VIEW_LEF)
 
-checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/port.pass $(OWN)/scan.pass $(OWN)/pins.pass \
-	$(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass
+checks: $(OWN)/clock.pass $(OWN)/vt.pass $(OWN)/xcheck.pass $(OWN)/port.pass $(OWN)/south.pass $(OWN)/scan.pass \
+	$(OWN)/pins.pass $(OWN)/views.pass $(OWN)/abutment.pass $(OWN)/sdc.pass
 
 # PATH GROUPS AND FEED PITCH
 # Worst path of each path group, setup at SS and hold at FF in both modes,

@@ -52,6 +52,12 @@ command = "make check-port GRADE=1200 THREADS=4"
 says = "write performed and refused with noresp"
 
 [[fault]]
+name = "south_clock_gate_slot"
+patch = "tests/faults/south_clock_gate_slot.patch"
+command = "make check-south GRADE=1200 THREADS=4"
+says = "sent with none due"
+
+[[fault]]
 name = "scan_input_from_other_chain"
 build = "python3 tests/faults/cross_scan_chains.py build/1200"
 command = "make check-scan GRADE=1200 THREADS=4"
