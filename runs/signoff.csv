@@ -15,3 +15,19 @@ nyeri_tse,setup_slack_ns,0.011144
 nyeri_tse,synth_cells,53448
 nyeri_tse,timed_endpoints,63146
 nyeri_tse,wire_length_um,501758
+nyeri_tse_1200,bench_frame_cycles,183502
+nyeri_tse_1200,bench_mask_latency_cycles,183881
+nyeri_tse_1200,bench_passthrough_cycles,3
+nyeri_tse_1200,cell_area_um2,9900.26
+nyeri_tse_1200,core_area_um2,44435.6
+nyeri_tse_1200,die_area_um2,45388.9
+nyeri_tse_1200,excepted_endpoints,178
+nyeri_tse_1200,exceptions,9
+nyeri_tse_1200,hold_slack_ns,0.009809
+nyeri_tse_1200,max_delays_ns,0.833
+nyeri_tse_1200,period_ns,0.833
+nyeri_tse_1200,power_mw,33.4022
+nyeri_tse_1200,setup_slack_ns,0.011092
+nyeri_tse_1200,synth_cells,54267
+nyeri_tse_1200,timed_endpoints,63173
+nyeri_tse_1200,wire_length_um,507988
