@@ -63,6 +63,7 @@
       "+test=compute_reset",
       "+test=control_reset",
       "+test=stalls +seed=3",
+      "+test=stalls +seed=1",
       "+test=bad_frames",
       "+test=port_reset",
       "+test=weights",
