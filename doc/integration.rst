@@ -358,16 +358,17 @@ The chip's grid must run horizontal M8 straps across these M7 straps, with
 vias at every crossing. The drop analysis assumes one M8 strap of each rail
 every 20 um, VDD at y = 10 um plus multiples of 20 um and VSS 10 um above,
 which gives 216 VDD and 192 VSS feed points. With that grid the static
-drop in R04 is at most 0.64% (4.0 mV, on VDD) at SS against the 3% limit
-per rail, for 31.1 mW in the workload, of which 17.4 mW are the macros (15 mW of them the
-specification's estimates).
+drop at SS is at most 0.59% (3.7 mV) in R08 and 0.75% (4.7 mV) in F01,
+against the 3% limit per rail, for 31.4 and 33.4 mW in the workload, of
+which 17.4 and 17.5 mW are the macros (15 mW of them the specification's
+estimates).
 
 The block's drop and the chip's drop add, so the 3% per rail is shared
 out between the levels. We take 1.5% per rail for the block, from the M8
 crossings down to the cells, and leave 1.5% to the chip, from its bumps
 down to the M8 straps over the block. The same sign-off analysis at wider
 chip pitches, with the feed points placed as above (``make feed-pitch``,
-on the R04 layout and its 31.1 mW workload at SS), gave:
+on release 1.3's R07 layout and its 31.2 mW workload at SS), gave:
 
 .. list-table::
    :header-rows: 1
@@ -378,76 +379,88 @@ on the R04 layout and its 31.1 mW workload at SS), gave:
      - VSS drop
    * - 20
      - 216, 192
-     - 0.64% (4.0 mV)
-     - 0.54% (3.4 mV)
+     - 0.53% (3.4 mV)
+     - 0.62% (3.9 mV)
    * - 40
      - 120, 96
-     - 0.75% (4.7 mV)
-     - 0.80% (5.0 mV)
+     - 0.60% (3.8 mV)
+     - 0.92% (5.8 mV)
    * - 60
      - 72, 72
-     - 1.23% (7.7 mV)
-     - 0.94% (5.9 mV)
+     - 1.05% (6.6 mV)
+     - 1.11% (7.0 mV)
    * - 80
      - 72, 48
-     - 1.08% (6.8 mV)
-     - 1.62% (10.2 mV)
+     - 1.14% (7.2 mV)
+     - 1.52% (9.6 mV)
    * - 120
      - 48, 48
-     - 1.60% (10.1 mV)
-     - 1.75% (11.0 mV)
+     - 1.64% (10.4 mV)
+     - 1.69% (10.6 mV)
 
 The chip's M8 straps must therefore run at 60 um per rail or closer over
-the block, which keeps its drop at 1.23% at most. Release 1.0 needed 40 um;
-the workload power fell from 53.9 to 31.1 mW with the SRAM clocks gated.
-The drop depends on where the straps fall as well as on their pitch. At
-60 um the last VDD strap lies 44 um below the north edge, and that rail
-drops more than at 80 um, whose last strap lies 4 um below it. Every pitch
-analysed keeps the block alone inside the full 3%. A chip grid with another pitch, or with straps placed
-otherwise, must be analysed again.
+the block, which keeps its drop at 1.11% at most. The drop depends on where
+the straps fall as well as on their pitch, and every pitch analysed keeps
+the block alone inside the full 3%. ``make feed-pitch`` was not run on the
+release 1.4 layouts. Scaled by F01's drop at 20 um against R07's (0.75%
+against 0.62%), F01 would drop about 1.3% at 60 um, an estimate that no
+run has checked. A chip grid with another pitch, or
+with straps placed otherwise, must be analysed again.
 
 Power at the frame rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The headset runs one frame of about 173 us every 4 ms, and the block idles
-in between with its clocks running. ``make power`` measures both on the
-routed layout (R04 record, section Power at the frame rate):
+The headset runs one frame every 4 ms, and the block idles in between with
+its clocks running. A frame takes 173.4 us at 943 ps and 153.2 us at
+833 ps. ``make power`` measures both windows on the routed layout (R04
+record, section Power at the frame rate, for the method):
 
 .. list-table::
    :header-rows: 1
 
-   * - count
+   * - grade, count
      - frame energy (uJ)
      - idle power (mW)
      - average at one frame every 4 ms (mW)
-   * - SS, sign-off's power check (macro estimates in every cycle)
-     - 5.95
-     - 18.96
-     - 19.62
-   * - SS, macro estimates only while selected
-     - 3.61
-     - 3.96
-     - 4.69
-   * - TT, macro estimates only while selected (router's timer)
-     - 4.25
-     - 4.04
-     - 4.93
+   * - 1.06 GHz (R08), SS, sign-off's power check (estimates in every cycle)
+     - 6.020
+     - 19.292
+     - 19.961
+   * - 1.06 GHz (R08), SS, macro estimates only while selected
+     - 3.678
+     - 4.292
+     - 5.026
+   * - 1.06 GHz (R08), TT, macro estimates only while selected
+     - 4.290
+     - 4.400
+     - 5.282
+   * - 1.2 GHz (F01), SS, sign-off's power check
+     - 5.757
+     - 19.728
+     - 20.412
+   * - 1.2 GHz (F01), SS, macro estimates only while selected
+     - 3.688
+     - 4.728
+     - 5.469
+   * - 1.2 GHz (F01), TT, macro estimates only while selected
+     - 4.294
+     - 4.784
+     - 5.675
 
-Between frames the SRAMs' clocks and the sequencer's data registers are
-gated. Of the 3.96 mW of idle power at SS, 1.53 mW is leakage (1.03 mW
-of it the SRAM views), 0.86 mW the shared clock trunk, 1.0 mW the
-sequencer's control registers and their clock, and 0.58 mW the input stage
-and the pass-through, which keep working between frames. The standard
-cells leak 310.1 uW at SS and 39.4 uW at TT (``make leakage``), and the
-SRAM views 1,031 uW at both, a figure from typical-only views that is
-likely low at SS.
+A frame costs about the same energy at either period, and the faster clock
+adds its share of idle power (clock trunk and the registers that keep
+working between frames) and the 1.2 GHz grade's higher leakage. The
+standard cells leak 334.1 uW at SS and 43.6 uW at TT in R08, 443.4 uW and
+59.9 uW in F01 (``make leakage``), and the SRAM views 1,031 uW at both, a
+figure from typical-only views that is likely low at SS.
 
 All power figures rest on the typical-only SRAM views plus the
 specification's estimates of 2.5, 1.5 and 1.0 mW for each 256 x 256,
-256 x 128 and 256 x 64 macro, added to the macros' own Liberty power. A copy
-holds four, two and two of them, so 15 mW of each copy's workload figure is
-estimated. A row of four copies draws about 124 mW in the workload as
-sign-off counts it, and about 19 mW on average at the frame rate with the
+256 x 128 and 256 x 64 macro, added to the macros' own Liberty power, and
+are estimates. A copy holds four, two and two of them, so 15 mW of each
+copy's workload figure is estimated. A row of four copies draws about
+126 mW (1.06 GHz) or 134 mW (1.2 GHz) in the workload as sign-off counts
+it, and about 20 mW or 22 mW on average at the frame rate with the
 estimates counted only while selected.
 
 Spare cells
