@@ -150,3 +150,23 @@ named in their record.
      - 0
      - 45,389 die
      - ``t01_fast_trial.rst``
+   * - R08
+     - release 1.4, 1.06 GHz block (output slots, port refusal, read data, SRAM check derate)
+     - GDS, whole sign-off and release
+     - +11.1 (SS)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r08_release_1_4.rst``
+   * - F01
+     - release 1.4, 1.2 GHz grade (833 ps), same commit as R08
+     - GDS, whole sign-off and release
+     - +11.1 (SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r08_release_1_4.rst``
