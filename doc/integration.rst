@@ -227,6 +227,49 @@ clock at the top leaves out the block's insertion.
 ``ctrl_clk`` (5 ns) enters on the north edge at x 131.532 um and is
 asynchronous to ``clk``. The chip needs no relation between the two.
 
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the same in both grades (west inputs and east outputs
+380 ps outside the block, the south stream 520 ps each way, the register
+port 2,250 ps), so the part inside the block has 110 ps less at 833 ps.
+Worst slack on sign-off's parasitics, setup at SS and hold at FF, with the
+budgets counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - R08 setup (ps)
+     - F01 setup (ps)
+     - R08 hold (ps)
+     - F01 hold (ps)
+   * - west inputs
+     - +251.3
+     - +96.4
+     - +23.6 (all inputs)
+     - +12.3 (all inputs)
+   * - east outputs
+     - +295.2
+     - +177.3
+     - +33.0 (all outputs)
+     - +30.9 (all outputs)
+   * - ``south_ready``
+     - +13.1
+     - +13.3
+     -
+     -
+   * - south stream outputs
+     - +14.5
+     - +11.9
+     -
+     -
+
+The south stream keeps the least margin: ``south_ready`` reaches the output
+slots and the sequencer's frame end, and the outputs pass the slots' 2:1
+select. The Liberty views of each grade give the port arcs for the chip's
+own timing.
+
 Resets
 ------
 
@@ -519,7 +562,8 @@ may need a new base.
 Hand-off files
 --------------
 
-``make handoff`` collects the files below in ``build/handoff`` and writes
+``make handoff`` collects the files below in ``build/handoff`` (the
+1.2 GHz grade's in ``build/1200/handoff``) and writes
 ``MANIFEST.txt`` with the commit and the SHA-256 and source of each file.
 It fails when a file is missing, differs from the manifest or is older than
 its inputs, and it holds the LEF's outline and pins to the GDS and the pin
@@ -561,12 +605,12 @@ order table.
      - func
      - the corner's parasitics and the functional constraints without the
        driving cell, one session a corner. No derates, SRAM views
-       typical-only. Within 0.6 ps of the block's own timing (R04)
+       typical-only. With the shift views, within 1.04 ps (R08) and
+       1.02 ps (F01) of the block's own timing
    * - ``nyeri_tse_shift_{ss,tt,ff}.lib``
      - one each
      - shift
-     - the same from the shift constraints, both clocks at 10 ns. Within
-       1.5 ps of the block's own timing (R04)
+     - the same from the shift constraints, both clocks at 10 ns
    * - ``nyeri_tse_func_{ss,tt,ff}.sdc``, ``nyeri_tse_shift_{ss,tt,ff}.sdc``
      - one each
      - func, shift
