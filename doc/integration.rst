@@ -228,7 +228,7 @@ clock at the top leaves out the block's insertion.
 asynchronous to ``clk``. The chip needs no relation between the two.
 
 Port timing
-~~~~~~~~~~~
+-----------
 
 The port budgets are the same in both grades (west inputs and east outputs
 380 ps outside the block, the south stream 520 ps each way, the register
