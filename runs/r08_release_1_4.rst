@@ -269,8 +269,8 @@ Not run
   1.4. A clean-clone run of the 1.06 GHz grade under the release bars was
   started at 3f68f91 and stopped once the bench list changed; the clean
   rebuild above reproduced both layouts but ran no sign-off.
-- ``make feed-pitch``, ``make endpoints`` and ``make slvt-kept`` were not
-  run on R08 or F01.
+- ``make endpoints`` was not run on R08 or F01, and ``make feed-pitch``
+  not on R08.
 - The trial's own layout (six threads) was not signed off; its checks
   served only to find the faults listed above.
 - A runt pulse on ``rst_n`` that clears one of the compute domain's two
