@@ -444,10 +444,11 @@ on release 1.3's R07 layout and its 31.2 mW workload at SS), gave:
 The chip's M8 straps must therefore run at 60 um per rail or closer over
 the block, which keeps its drop at 1.11% at most. The drop depends on where
 the straps fall as well as on their pitch, and every pitch analysed keeps
-the block alone inside the full 3%. ``make feed-pitch`` was not run on the
-release 1.4 layouts. Scaled by F01's drop at 20 um against R07's (0.75%
-against 0.62%), F01 would drop about 1.3% at 60 um, an estimate that no
-run has checked. A chip grid with another pitch, or
+the block alone inside the full 3%. On F01 (``make feed-pitch GRADE=1200``,
+33.4 mW workload) the worst rail drops 0.75%, 0.96%, 1.16%, 1.65% and
+2.09% at 20, 40, 60, 80 and 120 um, so 60 um or closer also holds the
+1.2 GHz grade inside the block's 1.5% share. ``make feed-pitch`` was not
+run on R08. A chip grid with another pitch, or
 with straps placed otherwise, must be analysed again.
 
 Power at the frame rate

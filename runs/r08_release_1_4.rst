@@ -270,7 +270,12 @@ Not run
   started at 3f68f91 and stopped once the bench list changed; the clean
   rebuild above reproduced both layouts but ran no sign-off.
 - ``make endpoints`` was not run on R08 or F01, and ``make feed-pitch``
-  not on R08.
+  not on R08. On F01 it gave a worst rail of 0.75%, 0.96%, 1.16%, 1.65%
+  and 2.09% at chip M8 pitches of 20, 40, 60, 80 and 120 um.
+- ``make ci`` ran in a clean clone of 6062b9f with an empty home folder
+  and passed every part (sign-off's lock, design, bench, coverage and
+  mutants; the fast grade's bench; both grades' layout steps to the early
+  sign-off).
 - The trial's own layout (six threads) was not signed off; its checks
   served only to find the faults listed above.
 - A runt pulse on ``rst_n`` that clears one of the compute domain's two
