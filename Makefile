@@ -18,15 +18,33 @@ CLK_PERIOD_PS = 833
 export CLK_PERIOD_PS
 GRADE_SETTINGS = $(wildcard flow/grade_1200.tcl)
 export GRADE_SETTINGS
+else ifeq ($(GRADE),compact)
+# GRADE=compact builds the compact derivative: the 1.06 GHz block in a
+# smaller outline, whose floorplan and pin settings flow/compact.tcl holds.
+# TRIAL=WIDTH builds a candidate outline of that die width (um) in a folder
+# of its own, from the derivative's synthesis.
+CONFIG = $(TOP)_compact
+BUILD = build/compact$(if $(TRIAL),/trial_$(TRIAL))
+SYN = build/compact/syn
+DESIGN_JSON = design.json
+GRADE_SETTINGS = flow/compact.tcl
+export GRADE_SETTINGS
+OUTLINE_WIDTH = $(TRIAL)
+export OUTLINE_WIDTH
+HANDOFF_TOP = $(CONFIG)
+PIN_ORDER = doc/pin_order_compact.rst
 else
-$(error GRADE is 1200, or empty for the 1.06 GHz block)
+$(error GRADE is 1200 or compact, or empty for the 1.06 GHz block)
 endif
 
-# Stamps of the grade's stages also hold its period, so that a new period
-# rebuilds them.
-GRADE_WORDS = $(if $(CLK_PERIOD_PS),clk period $(CLK_PERIOD_PS) ps)
+# Stamps of the grade's stages also hold its period and any trial outline,
+# so that a new period or outline rebuilds them.
+PERIOD_WORDS = $(if $(CLK_PERIOD_PS),clk period $(CLK_PERIOD_PS) ps)
+GRADE_WORDS = $(PERIOD_WORDS) $(if $(TRIAL),outline width $(TRIAL) um)
 
-SYN = $(BUILD)/syn
+SYN ?= $(BUILD)/syn
+HANDOFF_TOP ?= $(TOP)
+PIN_ORDER ?= doc/pin_order.rst
 PNR = $(BUILD)/pnr
 EQ = $(BUILD)/equivalence
 BENCH = $(BUILD)/bench
@@ -62,7 +80,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl) $(GRADE
 
 include tools/tools.mk
 
-.PHONY: signoff-grade ci-layout path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: global-route signoff-grade ci-layout path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -102,7 +120,7 @@ rtl-check:
 
 # SYNTHESIS
 $(SYN)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(GRADE_WORDS))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(PERIOD_WORDS))
 
 $(SYN)/$(TOP).v: $(SYN)/inputs.sha
 	rm -rf $(SYN)/stages
@@ -159,6 +177,14 @@ $(PNR)/5_route.sha: $(PNR)/4_cts.odb FORCE
 	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
 
 $(PNR)/5_route.odb: $(PNR)/5_route.sha
+	$(call layout_stage,flow/route.tcl,$(PNR)/4_cts.odb)
+
+# Global route alone, for the outline trials
+$(PNR)/5_groute.sha: $(PNR)/4_cts.odb FORCE
+	$(call stamp,$@,$(PNR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON),$(ROUTER_VERSION) $(GRADE_WORDS))
+
+$(PNR)/5_groute.odb: export ROUTE_UNTIL = global
+$(PNR)/5_groute.odb: $(PNR)/5_groute.sha
 	$(call layout_stage,flow/route.tcl,$(PNR)/4_cts.odb)
 
 $(PNR)/5_eco.sha: $(PNR)/5_route.odb FORCE
@@ -226,6 +252,7 @@ floorplan: $(PNR)/2_1_floorplan.odb
 pdn: $(PNR)/2_2_pdn.odb
 place: $(PNR)/3_place.odb
 cts: $(PNR)/4_cts.odb
+global-route: $(PNR)/5_groute.odb
 route: $(PNR)/5_route.odb
 eco: $(PNR)/5_eco.odb
 recover: $(PNR)/5_recover.odb
@@ -475,13 +502,13 @@ check-scan:
 # The outline and pin order are frozen: the routed DEF must give the
 # committed table exactly.
 $(OWN)/pins.sha: $(PNR)/6_final.odb FORCE
-	$(call stamp,$@,$(PNR)/6_final.def scripts/pin_order.py doc/pin_order.rst,)
+	$(call stamp,$@,$(PNR)/6_final.def scripts/pin_order.py $(PIN_ORDER),)
 
 check-pins:
 	@mkdir -p $(OWN) && rm -f $(OWN)/pins.log
 	$(PYTHON) scripts/pin_order.py $(PNR)/6_final.def $(OWN)/pin_order.rst
-	@diff -u doc/pin_order.rst $(OWN)/pin_order.rst > $(OWN)/pins.diff \
-		|| { head -40 $(OWN)/pins.diff; echo "PINS FAIL the layout's outline or pin order differs from doc/pin_order.rst"; exit 1; }
+	@diff -u $(PIN_ORDER) $(OWN)/pin_order.rst > $(OWN)/pins.diff \
+		|| { head -40 $(OWN)/pins.diff; echo "PINS FAIL the layout's outline or pin order differs from $(PIN_ORDER)"; exit 1; }
 	@echo "PINS PASS outline and pin order as frozen" | tee $(OWN)/pins.log
 
 $(OWN)/pins.pass: $(OWN)/pins.sha
@@ -754,10 +781,33 @@ check-sdc:
 # Each hand-off file with its source, and each built file with its stamp.
 # The check also holds the abstract's outline and pins to the GDS and the
 # pin order table.
-HANDOFF_COPIES = $(TOP).gds=$(PNR)/6_final.gds $(TOP).lef=$(VIEW_LEF) $(TOP).v=$(PNR)/6_final.v \
-	$(TOP).scan_chains.txt=$(SCAN_CHAINS) \
-	$(foreach corner,$(CORNERS),$(TOP)_$(corner).spef=$(PNR)/6_final.$(corner).spef) \
-	$(foreach file,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(HANDOFF_SDC),$(notdir $(file))=$(file))
+HANDOFF_VIEWS = .gds=$(PNR)/6_final.gds .lef=$(VIEW_LEF) .v=$(PNR)/6_final.v \
+	$(foreach corner,$(CORNERS),_$(corner).spef=$(PNR)/6_final.$(corner).spef) \
+	$(foreach file,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS),$(patsubst $(TOP)%,%,$(notdir $(file)))=$(file))
+HANDOFF_TEXT = .scan_chains.txt=$(SCAN_CHAINS) $(foreach file,$(HANDOFF_SDC),$(patsubst $(TOP)%,%,$(notdir $(file)))=$(file))
+
+# The derivative's views carry a cell name of their own, so that one chip
+# library holds both abstracts. They are renamed copies, built with a stamp.
+ifeq ($(HANDOFF_TOP),$(TOP))
+HANDOFF_COPIES = $(foreach copy,$(HANDOFF_VIEWS) $(HANDOFF_TEXT),$(TOP)$(copy))
+NAMED_FRESH =
+else
+NAMED = $(BUILD)/named
+NAMED_PAIRS = $(foreach copy,$(HANDOFF_VIEWS),$(lastword $(subst =, ,$(copy)))=$(NAMED)/$(HANDOFF_TOP)$(firstword $(subst =, ,$(copy))))
+NAMED_FILES = $(foreach pair,$(NAMED_PAIRS),$(lastword $(subst =, ,$(pair))))
+HANDOFF_COPIES = $(foreach file,$(NAMED_FILES),$(notdir $(file))=$(file)) $(foreach copy,$(HANDOFF_TEXT),$(HANDOFF_TOP)$(copy))
+NAMED_FRESH = $(foreach file,$(NAMED_FILES),--fresh $(file) $(NAMED)/names.sha)
+
+$(NAMED)/names.sha: FORCE
+	$(call stamp,$@,$(foreach pair,$(NAMED_PAIRS),$(firstword $(subst =, ,$(pair)))) scripts/rename_cell.py,$(KLAYOUT_VERSION) $(HANDOFF_TOP))
+
+$(NAMED)/names.done: $(NAMED)/names.sha
+	$(PYTHON) scripts/rename_cell.py --old $(TOP) --new $(HANDOFF_TOP) $(NAMED_PAIRS) > $(NAMED)/names.log 2>&1 \
+		|| { cat $(NAMED)/names.log; exit 1; }
+	@touch $@
+
+$(NAMED_FILES): $(NAMED)/names.done ;
+endif
 LAYOUT_STAGES = 2_1_floorplan 2_2_pdn 3_place 4_cts 5_route 5_eco 5_recover 6_final
 HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha \
 	$(foreach stage,$(LAYOUT_STAGES),--fresh $(PNR)/$(stage).odb $(PNR)/$(stage).sha) \
@@ -766,10 +816,10 @@ HANDOFF_FRESH = --fresh $(SYN)/$(TOP).v $(SYN)/inputs.sha \
 	--fresh $(PNR)/6_final.gds $(PNR)/6_final.gds.sha --fresh $(VIEW_LEF) $(VIEWS)/ss.sha \
 	$(foreach corner,$(CORNERS),--fresh $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(corner).sha \
 	  --fresh $(VIEWS)/$(TOP)_shift_$(corner).lib $(VIEWS)/shift_$(corner).sha) \
-	$(foreach run,$(HANDOFF_SDC_RUNS),--fresh $(VIEWS)/$(TOP)_$(run).sdc $(VIEWS)/sdc_$(run).sha)
+	$(foreach run,$(HANDOFF_SDC_RUNS),--fresh $(VIEWS)/$(TOP)_$(run).sdc $(VIEWS)/sdc_$(run).sha) $(NAMED_FRESH)
 
 handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_LEF) $(HANDOFF_SDC) \
-	$(OWN)/views.pass $(OWN)/sdc.pass
+	$(NAMED_FILES) $(OWN)/views.pass $(OWN)/sdc.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@for copy in $(HANDOFF_COPIES); do cp "$${copy#*=}" "$(HANDOFF)/$${copy%%=*}" || exit 1; done
@@ -778,10 +828,10 @@ handoff: $(PNR)/6_final.gds $(FINAL_FILES) $(SYN)/$(TOP).v $(SCAN_CHAINS) $(VIEW
 
 check-handoff:
 	@$(PYTHON) scripts/handoff_check.py $(HANDOFF) $(HANDOFF_FRESH) \
-	  --version "$(strip $(SYNTHESIS_VERSION) $(GRADE_WORDS))" --version "$(strip $(ROUTER_VERSION) $(GRADE_WORDS))" \
+	  --version "$(strip $(SYNTHESIS_VERSION) $(PERIOD_WORDS))" --version "$(strip $(ROUTER_VERSION) $(GRADE_WORDS))" \
 	  --version "$(strip $(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADE_WORDS))" --version "$(KLAYOUT_VERSION)" \
-	  --top $(TOP) --lef $(HANDOFF)/$(TOP).lef --gds $(HANDOFF)/$(TOP).gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --settings flow/settings.tcl --pin-order doc/pin_order.rst
+	  --top $(HANDOFF_TOP) --lef $(HANDOFF)/$(HANDOFF_TOP).lef --gds $(HANDOFF)/$(HANDOFF_TOP).gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --settings flow/settings.tcl --pin-order $(PIN_ORDER)
 
 # SIGN-OFF
 # make signoff signs off both grades, one after the other; signoff-grade

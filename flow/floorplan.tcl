@@ -110,11 +110,17 @@ foreach {slot master rank orient} $row_slots {
   set inst [$block findInst [dict get $slot_inst $slot]]
   set row_macro_width [expr {$row_macro_width + [microns [[$inst getMaster] getWidth]]}]
 }
-set plan_channels [tcl::mathop::+ {*}$floorplan_channels]
-set scale [expr {($core_width - $row_macro_width) / $plan_channels}]
+# A channel with a width of its own keeps it, and the others share the
+# rest of the core's width in the planned ratio.
+set fixed_width [tcl::mathop::+ {*}$floorplan_channel_fixed]
+set plan_channels 0.0
+foreach width $floorplan_channels fixed $floorplan_channel_fixed {
+  if {$fixed == 0} { set plan_channels [expr {$plan_channels + $width}] }
+}
+set scale [expr {($core_width - $row_macro_width - $fixed_width) / $plan_channels}]
 set channel_widths {}
-foreach width $floorplan_channels {
-  lappend channel_widths [expr {$width * $scale}]
+foreach width $floorplan_channels fixed $floorplan_channel_fixed {
+  lappend channel_widths [expr {$fixed == 0 ? $width * $scale : $fixed}]
 }
 
 proc snap {value step} {

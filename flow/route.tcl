@@ -178,6 +178,12 @@ set hold_floor -5.0
 lassign [worst_slacks] setup hold
 puts [format "ROUTE worst setup slack %.1f ps, worst hold slack %.1f ps on global routes" $setup $hold]
 write_db [file rootname $out].grt.odb
+
+# An outline trial stops here, with the figures of the global route.
+if {[info exists ::env(ROUTE_UNTIL)] && $::env(ROUTE_UNTIL) eq "global"} {
+  write_stage $out
+  exit
+}
 if {$setup < $setup_floor || $hold < $hold_floor} {
   error [format "timing on global routes (setup %.1f, hold %.1f ps) is too far from met for detailed routing" $setup $hold]
 }

@@ -14,6 +14,7 @@ set floorplan_aspect 1.5                   ;# die width over height
 set floorplan_die {260.928 173.952}        ;# frozen at RTL freeze
 set floorplan_margin 1.08                  ;# core to die, four rows
 set floorplan_channels {31.5 16.5 31.5}    ;# lanes 0-15, activation, lanes 16-31
+set floorplan_channel_fixed {0 0 0}        ;# um a channel keeps, 0 to share the rest
 set floorplan_halo 1.0
 set floorplan_min_gap 14.0                 ;# narrower gaps are blocked
 set floorplan_mouth_depth 5.4

@@ -29,7 +29,7 @@ PIN_SIDES = [
 ]
 SETTINGS = [
     "platform_dir", "cell_flavours", "macro_masters", "floorplan_utilization",
-    "floorplan_aspect", "floorplan_channels", "floorplan_halo", "floorplan_min_gap",
+    "floorplan_aspect", "floorplan_channels", "floorplan_channel_fixed", "floorplan_halo", "floorplan_min_gap",
     "pins_edge_layer", "pins_side_layer", "route_top_layer", "route_signal_layers",
     "scan_chains", "scan_ctrl_chain",
 ]
@@ -298,12 +298,16 @@ def check_macros(layout, settings, failures, stage):
             left, right = ROW_ORDER[index - 1], ROW_ORDER[index + 1]
             channels.append((left, right, boxes[left][2], boxes[right][0]))
     plan = [float(value) for value in settings["floorplan_channels"].split()]
+    fixed = [float(value) for value in settings["floorplan_channel_fixed"].split()]
     widths = [right_x - left_x for _, _, left_x, right_x in channels]
-    scale = sum(widths) / sum(plan)
-    for (left, right, _, _), width, planned in zip(channels, widths, plan):
-        failures.check(abs(width - planned * scale) <= CHANNEL_RATIO_TOLERANCE * planned * scale
+    shared = [index for index, width in enumerate(fixed) if width == 0]
+    scale = sum(widths[index] for index in shared) / sum(plan[index] for index in shared)
+    for index, ((left, right, _, _), width, planned) in enumerate(zip(channels, widths, plan)):
+        target = fixed[index] if fixed[index] > 0 else planned * scale
+        rule = f"kept at {fixed[index]} um" if fixed[index] > 0 else f"plan {planned} um scaled by {scale:.3f}"
+        failures.check(abs(width - target) <= CHANNEL_RATIO_TOLERANCE * target
                        and width >= float(settings["floorplan_min_gap"]), f"{stage} channels",
-                       f"{left}|{right} {width:.3f} um, plan {planned} um scaled by {scale:.3f}")
+                       f"{left}|{right} {width:.3f} um, {rule}")
 
     for slot in row + [f"{AUX[0]}{index}" for index in range(AUX[2])]:
         entry = layout.components[slots[slot]]
