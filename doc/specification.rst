@@ -1209,3 +1209,185 @@ base of run R05, from 98 spare cells. Its scripts and its patch stay in
 release 1.2's commit, which still builds that release. Release 1.3 is a
 new base in which synthesis builds the floor from the RTL, and every spare
 cell is free again.
+
+Compact derivative
+------------------
+
+``nyeri_tse_compact`` is the 1.06 GHz block in a smaller outline, for a
+chip that asks for a shorter row. It has the same RTL, constraints, period,
+pin order and port budgets, and every target of the 1.06 GHz block except
+the outline. Its die is a 1.5:1 rectangle of at most 40,850 um2 (90% of
+45,389 um2) whose width is a multiple of 1.728 um (section RTL freeze), so
+that abutted copies share one grid. It is built by the same flow scripts
+with ``make GRADE=compact``. Its floorplan and pin settings stand by stage
+in a file of their own, and its hand-off views carry the cell name
+``nyeri_tse_compact``, so that one chip library can hold both abstracts.
+The RTL module keeps its name. The figures below come from run R08, the
+1.06 GHz layout of release 1.4.
+
+Area
+~~~~
+
+Synthesis is the 1.06 GHz block's, so the floorplan counts the same 53,456
+cells. Fill, taps and decaps are left out below.
+
+.. list-table:: Area of R08 (um2)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area
+     - of which spares
+   * - synthesized, as the floorplan counts it
+     - 53,456
+     - 7,989.1
+     - none
+   * - placed
+     - 58,395
+     - 9,292.2
+     - 116.8
+   * - routed
+     - 64,902
+     - 9,790.4
+     - 116.8
+
+The eight macros take 15,385.4 um2. The core is the die less 1.08 um on
+each side, cut to whole rows and sites, and the starting utilization is
+synthesized cells and macros over the core, as the floorplan reports it.
+The candidate outlines are the widths on the 1.728-um grid at about 90%,
+85%, 80% and 75% of the block's area, and two between and below them that
+the trial added.
+
+.. list-table:: Candidate outlines
+   :header-rows: 1
+
+   * - die (um)
+     - die area (um2)
+     - of 45,389 um2
+     - starting utilization
+     - routed utilization (R08's cell area)
+   * - 260.928 x 173.952 (R08)
+     - 45,388.9
+     - 100%
+     - 52.6%
+     - 56.7%
+   * - 247.104 x 164.736
+     - 40,706.9
+     - 89.7%
+     - 58.7%
+     - 63.2%
+   * - 240.192 x 160.128
+     - 38,461.5
+     - 84.7%
+     - 62.2%
+     - 67.0%
+   * - 233.280 x 155.520
+     - 36,279.7
+     - 79.9%
+     - 66.0%
+     - 71.0%
+   * - 229.824 x 153.216
+     - 35,212.7
+     - 77.6%
+     - 68.0%
+     - 73.3%
+   * - 224.640 x 149.760
+     - 33,642.1
+     - 74.1%
+     - 71.3%
+     - 76.8%
+   * - 217.728 x 145.152
+     - 31,603.7
+     - 69.6%
+     - 75.9%
+     - 81.8%
+
+The block's target of 53% starting utilization belongs to its outline.
+The derivative's outline is the target that replaces it, so its starting
+utilization follows from the chosen die and is reported, not held to 53%.
+
+Floorplan
+~~~~~~~~~
+
+The rules of section Floorplan draw the smaller core. The macro row keeps
+its order, its 84-um height and its place on the north edge, so the south
+band gives up all of the height that the outline loses, and the six row
+macros (166.44 um together) leave less width to the three channels.
+
+- In the planned ratio of 31.5 : 16.5 : 31.5 the activation channel falls
+  under the 14-um gap limit from 233.280 um on. The floorplan would block
+  it, and with it the register port's entry and the vertical M3 tracks
+  that are the block's scarcest resource (84.5% used there in R08). The
+  derivative keeps the activation channel at its planned 16.5 um, and the
+  two lane channels share the rest.
+- The lane channels hold the lanes of their groups, the row registers and
+  the SRAM input hold cells. In R08 they are far from balanced (23.1% and
+  48.2% placed density), and the south band's middle third holds 49.0%.
+  Where a lane channel gets too dense, the lane registers can spill into
+  the south mouth band, whose partial blockage keeps half of it for the
+  wires that turn there. A change of the macro arrangement would need a
+  plan of its own, since the pin side rules and the clock taps follow from
+  the present row.
+- The aux macros stay on the south edge at 18% and 74% of the core width.
+  Beside them the band keeps at least 39 um of width at every candidate.
+- West and east pins keep 8 M4 tracks (0.384 um) between them, and their
+  12.67-um window stays centred in the south band, clear of the aux macros.
+  East pins take the y tracks of the west pins of the same name.
+- The 84 north pins at 3 M5 tracks span 11.95 um, centred on the
+  activation channel, which at 16.5 um keeps 4.5 um to spare.
+- The south edge keeps its three groups at their shares of the die width
+  (clock pin 2 um from the west corner, scan at 40%, the stream at 62%).
+- The power grid keeps its pitches (M5 and M6 straps at 5.4 um, M7 each
+  rail every 10.8 um). The block draws about the same power from a
+  smaller area, so the drop rises roughly as the power density.
+- The clock trunk, hub and five taps are placed by the rules of section
+  Clock tree. The hub moves to the middle of the smaller south band. The
+  longest branch shrinks from 120.1 um to 111.3 um at 247.104 um and to
+  97.0 um at 224.640 um, so it drops from three buffers to two at 120-um
+  spacing.
+
+Trial bars and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate is taken through synthesis, floorplan, power grid,
+placement with scan, clock gates, OCV and uncertainty, the clock tree and
+global route, with the worst paths by class, the channel use and the
+layout read at each. The smallest candidate that meets every bar below is
+chosen, and its outline and pins are frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - R08
+   * - worst setup slack after placement, SS
+     - -47 ps or better (5% of the period)
+     - -15.1 ps
+   * - global-route overflow
+     - none
+     - none
+   * - use of any layer in any channel, mouth or the south band after
+       global route
+     - 85% or less
+     - 84.5% (M3, activation channel)
+   * - clock insertion and skew at SS, TT and FF, after the tree
+     - 350 ps and 80 ps
+     - 327.0 and 39.0 ps at SS
+   * - static drop per rail at SS
+     - 1.5% (the block's share, section Power grid)
+     - 0.59%
+
+- Placement repairs only slew and capacitance, so its slack varies by tens
+  of ps between runs of the same netlist, and the later stages recover it.
+  5% of the period keeps the miss within what the clock tree stage and the
+  route repair took back in R08 and F01.
+- An overflow-free global route does not yet promise a clean detailed
+  route. R08's activation channel routed without a violation at 84.5% M3
+  use, which is the most that a released layout has shown, so the margin
+  stops there.
+- The clock figures of the trial rest on placement estimates of the
+  wires. The final layout is judged on sign-off's extraction.
+- The drop is estimated at the trial by scaling R08's 0.59% with the
+  power density (0.79% at 224.640 um), and measured on the chosen layout.
+  Both rest on the typical-only SRAM views and are estimates.
