@@ -80,7 +80,7 @@ FLOW_COMMON = flow/settings.tcl flow/kit.tcl $(wildcard flow/timing.tcl) $(GRADE
 
 include tools/tools.mk
 
-.PHONY: global-route signoff-grade ci-layout path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
+.PHONY: global-route ci-layouts signoff-grade ci-layout path-classes reports slvt-kept power endpoints paths leakage feed-pitch ci-scan all rtl-check synth floorplan pdn place cts route eco recover final gds views picture checks handoff equivalence early bench ci ci-function floorplan-check signoff clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -340,8 +340,9 @@ bench: $(DESIGN_JSON)
 	done < $(BENCH)/runs.txt
 
 # CONTINUOUS INTEGRATION
-# The function checks run once, on the 1.06 GHz configuration, with the
-# fast grade's bench runs beside them, and the layout steps for each grade.
+# The function checks run once, on the 1.06 GHz configuration. Beside them
+# run the fast grade's bench and the layout steps of each configuration,
+# one after the other.
 ci-function: $(DESIGN_JSON)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP).function
 
@@ -354,10 +355,14 @@ ci-scan: $(PNR)/3_place.v
 
 ci-layout: synth place equivalence early floorplan-check ci-scan
 
-ci: ci-function
-	$(MAKE) --no-print-directory bench GRADE=1200
-	$(MAKE) --no-print-directory ci-layout
-	$(MAKE) --no-print-directory ci-layout GRADE=1200
+ci-layouts:
+	$(MAKE) --no-print-directory -j1 bench GRADE=1200
+	$(MAKE) --no-print-directory -j1 ci-layout
+	$(MAKE) --no-print-directory -j1 ci-layout GRADE=1200
+	$(MAKE) --no-print-directory -j1 ci-layout GRADE=compact
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layouts
 
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
@@ -506,7 +511,7 @@ $(OWN)/pins.sha: $(PNR)/6_final.odb FORCE
 
 check-pins:
 	@mkdir -p $(OWN) && rm -f $(OWN)/pins.log
-	$(PYTHON) scripts/pin_order.py $(PNR)/6_final.def $(OWN)/pin_order.rst
+	$(PYTHON) scripts/pin_order.py $(if $(filter-out $(TOP),$(HANDOFF_TOP)),--cell $(HANDOFF_TOP)) $(PNR)/6_final.def $(OWN)/pin_order.rst
 	@diff -u $(PIN_ORDER) $(OWN)/pin_order.rst > $(OWN)/pins.diff \
 		|| { head -40 $(OWN)/pins.diff; echo "PINS FAIL the layout's outline or pin order differs from $(PIN_ORDER)"; exit 1; }
 	@echo "PINS PASS outline and pin order as frozen" | tee $(OWN)/pins.log
@@ -834,16 +839,34 @@ check-handoff:
 	  --settings flow/settings.tcl --pin-order $(PIN_ORDER)
 
 # SIGN-OFF
-# make signoff signs off both grades, one after the other; signoff-grade
-# signs off the one that GRADE names. SIGNOFF_FLAGS=--release applies the
-# release bars.
+# make signoff signs off the three configurations, and signoff-grade the
+# one that GRADE names. With -j3 the three run side by side, each at the
+# THREADS given. SIGNOFF_FLAGS=--release applies the release bars.
 signoff-grade: gds checks equivalence handoff $(DESIGN_JSON)
 	$(SIGNOFF)
 
-signoff: signoff-grade
+.PHONY: signoff-1060 signoff-1200 signoff-compact
+
 ifeq ($(GRADE),)
-	$(MAKE) --no-print-directory signoff-grade GRADE=1200
+signoff: signoff-1060 signoff-1200 signoff-compact
+else
+signoff: signoff-grade
 endif
+
+signoff-1060:
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory -j1 signoff-grade > $(CHECKS)/make_signoff_1060.log 2>&1 || { tail -40 $(CHECKS)/make_signoff_1060.log; exit 1; }
+	@tail -3 $(CHECKS)/make_signoff_1060.log
+
+signoff-1200:
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory -j1 signoff-grade GRADE=1200 > $(CHECKS)/make_signoff_1200.log 2>&1 || { tail -40 $(CHECKS)/make_signoff_1200.log; exit 1; }
+	@tail -3 $(CHECKS)/make_signoff_1200.log
+
+signoff-compact:
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory -j1 signoff-grade GRADE=compact > $(CHECKS)/make_signoff_compact.log 2>&1 || { tail -40 $(CHECKS)/make_signoff_compact.log; exit 1; }
+	@tail -3 $(CHECKS)/make_signoff_compact.log
 
 # The reports behind the run records and the integration notes: path groups,
 # leakage by flavour, the drop at wider chip pitches and the power at the

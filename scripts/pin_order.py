@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--cell", help="a derivative's cell name, for the title")
     args = parser.parse_args()
 
     units, die, pins = read_def(args.def_file)
@@ -41,9 +42,10 @@ def main():
     for pin in pins:
         by_edge[edge_of(pin[3], pin[4], die)].append(pin)
 
+    heading = f"Pin order of {args.cell}" if args.cell else "Pin order"
     lines = [
-        "Pin order",
-        "=========",
+        heading,
+        "=" * len(heading),
         "",
         f"Written by scripts/pin_order.py from the routed DEF. The die is "
         f"{(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um.",

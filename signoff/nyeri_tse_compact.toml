@@ -90,3 +90,8 @@ command = "make check-sdc GRADE=compact THREADS=4"
 says = "SDC FAIL"
 needs = ["build/compact/pnr/6_final.odb", "build/compact/pnr/6_final.ss.spef", "build/compact/pnr/6_final.tt.spef", "build/compact/pnr/6_final.ff.spef"]
 
+# POWER FEED POINTS (written by scripts/power_sources.py)
+[power.sources]
+VDD = [["M7", 8.480, 10.0], ["M7", 8.480, 30.0], ["M7", 8.480, 50.0], ["M7", 8.480, 70.0], ["M7", 8.480, 90.0], ["M7", 8.480, 110.0], ["M7", 8.480, 130.0], ["M7", 8.480, 150.0], ["M7", 19.280, 10.0], ["M7", 19.280, 30.0], ["M7", 19.280, 50.0], ["M7", 19.280, 70.0], ["M7", 19.280, 90.0], ["M7", 19.280, 110.0], ["M7", 19.280, 130.0], ["M7", 19.280, 150.0], ["M7", 30.080, 10.0], ["M7", 30.080, 30.0], ["M7", 30.080, 50.0], ["M7", 30.080, 70.0], ["M7", 30.080, 90.0], ["M7", 30.080, 110.0], ["M7", 30.080, 130.0], ["M7", 30.080, 150.0], ["M7", 40.880, 10.0], ["M7", 40.880, 30.0], ["M7", 40.880, 50.0], ["M7", 40.880, 70.0], ["M7", 40.880, 90.0], ["M7", 40.880, 110.0], ["M7", 40.880, 130.0], ["M7", 40.880, 150.0], ["M7", 51.680, 10.0], ["M7", 51.680, 30.0], ["M7", 51.680, 50.0], ["M7", 51.680, 70.0], ["M7", 51.680, 90.0], ["M7", 51.680, 110.0], ["M7", 51.680, 130.0], ["M7", 51.680, 150.0], ["M7", 62.480, 10.0], ["M7", 62.480, 30.0], ["M7", 62.480, 50.0], ["M7", 62.480, 70.0], ["M7", 62.480, 90.0], ["M7", 62.480, 110.0], ["M7", 62.480, 130.0], ["M7", 62.480, 150.0], ["M7", 73.280, 10.0], ["M7", 73.280, 30.0], ["M7", 73.280, 50.0], ["M7", 73.280, 70.0], ["M7", 73.280, 90.0], ["M7", 73.280, 110.0], ["M7", 73.280, 130.0], ["M7", 73.280, 150.0], ["M7", 84.080, 10.0], ["M7", 84.080, 30.0], ["M7", 84.080, 50.0], ["M7", 84.080, 70.0], ["M7", 84.080, 90.0], ["M7", 84.080, 110.0], ["M7", 84.080, 130.0], ["M7", 84.080, 150.0], ["M7", 94.880, 10.0], ["M7", 94.880, 30.0], ["M7", 94.880, 50.0], ["M7", 94.880, 70.0], ["M7", 94.880, 90.0], ["M7", 94.880, 110.0], ["M7", 94.880, 130.0], ["M7", 94.880, 150.0], ["M7", 105.680, 10.0], ["M7", 105.680, 30.0], ["M7", 105.680, 50.0], ["M7", 105.680, 70.0], ["M7", 105.680, 90.0], ["M7", 105.680, 110.0], ["M7", 105.680, 130.0], ["M7", 105.680, 150.0], ["M7", 116.480, 10.0], ["M7", 116.480, 30.0], ["M7", 116.480, 50.0], ["M7", 116.480, 70.0], ["M7", 116.480, 90.0], ["M7", 116.480, 110.0], ["M7", 116.480, 130.0], ["M7", 116.480, 150.0], ["M7", 127.280, 10.0], ["M7", 127.280, 30.0], ["M7", 127.280, 50.0], ["M7", 127.280, 70.0], ["M7", 127.280, 90.0], ["M7", 127.280, 110.0], ["M7", 127.280, 130.0], ["M7", 127.280, 150.0], ["M7", 138.080, 10.0], ["M7", 138.080, 30.0], ["M7", 138.080, 50.0], ["M7", 138.080, 70.0], ["M7", 138.080, 90.0], ["M7", 138.080, 110.0], ["M7", 138.080, 130.0], ["M7", 138.080, 150.0], ["M7", 148.880, 10.0], ["M7", 148.880, 30.0], ["M7", 148.880, 50.0], ["M7", 148.880, 70.0], ["M7", 148.880, 90.0], ["M7", 148.880, 110.0], ["M7", 148.880, 130.0], ["M7", 148.880, 150.0], ["M7", 159.680, 10.0], ["M7", 159.680, 30.0], ["M7", 159.680, 50.0], ["M7", 159.680, 70.0], ["M7", 159.680, 90.0], ["M7", 159.680, 110.0], ["M7", 159.680, 130.0], ["M7", 159.680, 150.0], ["M7", 170.480, 10.0], ["M7", 170.480, 30.0], ["M7", 170.480, 50.0], ["M7", 170.480, 70.0], ["M7", 170.480, 90.0], ["M7", 170.480, 110.0], ["M7", 170.480, 130.0], ["M7", 170.480, 150.0], ["M7", 181.280, 10.0], ["M7", 181.280, 30.0], ["M7", 181.280, 50.0], ["M7", 181.280, 70.0], ["M7", 181.280, 90.0], ["M7", 181.280, 110.0], ["M7", 181.280, 130.0], ["M7", 181.280, 150.0], ["M7", 192.080, 10.0], ["M7", 192.080, 30.0], ["M7", 192.080, 50.0], ["M7", 192.080, 70.0], ["M7", 192.080, 90.0], ["M7", 192.080, 110.0], ["M7", 192.080, 130.0], ["M7", 192.080, 150.0], ["M7", 202.880, 10.0], ["M7", 202.880, 30.0], ["M7", 202.880, 50.0], ["M7", 202.880, 70.0], ["M7", 202.880, 90.0], ["M7", 202.880, 110.0], ["M7", 202.880, 130.0], ["M7", 202.880, 150.0], ["M7", 213.680, 10.0], ["M7", 213.680, 30.0], ["M7", 213.680, 50.0], ["M7", 213.680, 70.0], ["M7", 213.680, 90.0], ["M7", 213.680, 110.0], ["M7", 213.680, 130.0], ["M7", 213.680, 150.0], ["M7", 224.480, 10.0], ["M7", 224.480, 30.0], ["M7", 224.480, 50.0], ["M7", 224.480, 70.0], ["M7", 224.480, 90.0], ["M7", 224.480, 110.0], ["M7", 224.480, 130.0], ["M7", 224.480, 150.0]]
+VSS = [["M7", 3.080, 20.0], ["M7", 3.080, 40.0], ["M7", 3.080, 60.0], ["M7", 3.080, 80.0], ["M7", 3.080, 100.0], ["M7", 3.080, 120.0], ["M7", 3.080, 140.0], ["M7", 13.880, 20.0], ["M7", 13.880, 40.0], ["M7", 13.880, 60.0], ["M7", 13.880, 80.0], ["M7", 13.880, 100.0], ["M7", 13.880, 120.0], ["M7", 13.880, 140.0], ["M7", 24.680, 20.0], ["M7", 24.680, 40.0], ["M7", 24.680, 60.0], ["M7", 24.680, 80.0], ["M7", 24.680, 100.0], ["M7", 24.680, 120.0], ["M7", 24.680, 140.0], ["M7", 35.480, 20.0], ["M7", 35.480, 40.0], ["M7", 35.480, 60.0], ["M7", 35.480, 80.0], ["M7", 35.480, 100.0], ["M7", 35.480, 120.0], ["M7", 35.480, 140.0], ["M7", 46.280, 20.0], ["M7", 46.280, 40.0], ["M7", 46.280, 60.0], ["M7", 46.280, 80.0], ["M7", 46.280, 100.0], ["M7", 46.280, 120.0], ["M7", 46.280, 140.0], ["M7", 57.080, 20.0], ["M7", 57.080, 40.0], ["M7", 57.080, 60.0], ["M7", 57.080, 80.0], ["M7", 57.080, 100.0], ["M7", 57.080, 120.0], ["M7", 57.080, 140.0], ["M7", 67.880, 20.0], ["M7", 67.880, 40.0], ["M7", 67.880, 60.0], ["M7", 67.880, 80.0], ["M7", 67.880, 100.0], ["M7", 67.880, 120.0], ["M7", 67.880, 140.0], ["M7", 78.680, 20.0], ["M7", 78.680, 40.0], ["M7", 78.680, 60.0], ["M7", 78.680, 80.0], ["M7", 78.680, 100.0], ["M7", 78.680, 120.0], ["M7", 78.680, 140.0], ["M7", 89.480, 20.0], ["M7", 89.480, 40.0], ["M7", 89.480, 60.0], ["M7", 89.480, 80.0], ["M7", 89.480, 100.0], ["M7", 89.480, 120.0], ["M7", 89.480, 140.0], ["M7", 100.280, 20.0], ["M7", 100.280, 40.0], ["M7", 100.280, 60.0], ["M7", 100.280, 80.0], ["M7", 100.280, 100.0], ["M7", 100.280, 120.0], ["M7", 100.280, 140.0], ["M7", 111.080, 20.0], ["M7", 111.080, 40.0], ["M7", 111.080, 60.0], ["M7", 111.080, 80.0], ["M7", 111.080, 100.0], ["M7", 111.080, 120.0], ["M7", 111.080, 140.0], ["M7", 121.880, 20.0], ["M7", 121.880, 40.0], ["M7", 121.880, 60.0], ["M7", 121.880, 80.0], ["M7", 121.880, 100.0], ["M7", 121.880, 120.0], ["M7", 121.880, 140.0], ["M7", 132.680, 20.0], ["M7", 132.680, 40.0], ["M7", 132.680, 60.0], ["M7", 132.680, 80.0], ["M7", 132.680, 100.0], ["M7", 132.680, 120.0], ["M7", 132.680, 140.0], ["M7", 143.480, 20.0], ["M7", 143.480, 40.0], ["M7", 143.480, 60.0], ["M7", 143.480, 80.0], ["M7", 143.480, 100.0], ["M7", 143.480, 120.0], ["M7", 143.480, 140.0], ["M7", 154.280, 20.0], ["M7", 154.280, 40.0], ["M7", 154.280, 60.0], ["M7", 154.280, 80.0], ["M7", 154.280, 100.0], ["M7", 154.280, 120.0], ["M7", 154.280, 140.0], ["M7", 165.080, 20.0], ["M7", 165.080, 40.0], ["M7", 165.080, 60.0], ["M7", 165.080, 80.0], ["M7", 165.080, 100.0], ["M7", 165.080, 120.0], ["M7", 165.080, 140.0], ["M7", 175.880, 20.0], ["M7", 175.880, 40.0], ["M7", 175.880, 60.0], ["M7", 175.880, 80.0], ["M7", 175.880, 100.0], ["M7", 175.880, 120.0], ["M7", 175.880, 140.0], ["M7", 186.680, 20.0], ["M7", 186.680, 40.0], ["M7", 186.680, 60.0], ["M7", 186.680, 80.0], ["M7", 186.680, 100.0], ["M7", 186.680, 120.0], ["M7", 186.680, 140.0], ["M7", 197.480, 20.0], ["M7", 197.480, 40.0], ["M7", 197.480, 60.0], ["M7", 197.480, 80.0], ["M7", 197.480, 100.0], ["M7", 197.480, 120.0], ["M7", 197.480, 140.0], ["M7", 208.280, 20.0], ["M7", 208.280, 40.0], ["M7", 208.280, 60.0], ["M7", 208.280, 80.0], ["M7", 208.280, 100.0], ["M7", 208.280, 120.0], ["M7", 208.280, 140.0], ["M7", 219.080, 20.0], ["M7", 219.080, 40.0], ["M7", 219.080, 60.0], ["M7", 219.080, 80.0], ["M7", 219.080, 100.0], ["M7", 219.080, 120.0], ["M7", 219.080, 140.0]]
+# END OF POWER FEED POINTS
