@@ -170,3 +170,103 @@ named in their record.
      - 0
      - 45,389 die
      - ``r08_release_1_4.rst``
+   * - C01
+     - compact trial, 247.104 um die, planned channel ratio
+     - global route
+     - +29.9 (placed), +25.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - -
+     - 40,707 die
+     - ``c01_outline_trial.rst``
+   * - C02
+     - compact trial, 240.192 um die, planned channel ratio
+     - global route
+     - -55.5 (placed), +11.7
+     - -177.7 (placed)
+     - +10.2 (FF)
+     - 0
+     - -
+     - 38,462 die
+     - ``c01_outline_trial.rst``
+   * - C03
+     - compact trial, 233.280 um die, planned channel ratio
+     - placement failed (activation channel blocked)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36,280 die
+     - ``c01_outline_trial.rst``
+   * - C04
+     - compact trial, 224.640 um die, planned channel ratio
+     - placement failed (activation channel blocked)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33,642 die
+     - ``c01_outline_trial.rst``
+   * - C05
+     - compact trial, 247.104 um die, activation channel 16.5 um
+     - global route
+     - -13.1 (placed), +29.7
+     - -14.7 (placed)
+     - +10.5 (FF)
+     - 0
+     - -
+     - 40,707 die
+     - ``c01_outline_trial.rst``
+   * - C06
+     - compact trial, 240.192 um die, activation channel 16.5 um
+     - global route
+     - -18.0 (placed), +20.5
+     - -18.0 (placed)
+     - +10.0 (FF)
+     - 0
+     - -
+     - 38,462 die
+     - ``c01_outline_trial.rst``
+   * - C07
+     - compact trial, 233.280 um die, activation channel 16.5 um
+     - global route
+     - -1.5 (placed), +9.8
+     - -1.5 (placed)
+     - +10.5 (FF)
+     - 0
+     - -
+     - 36,280 die
+     - ``c01_outline_trial.rst``
+   * - C08
+     - compact trial, 224.640 um die, activation channel 16.5 um
+     - global route (M3 88.2%, over the margin)
+     - -27.8 (placed), +6.1
+     - -80.4 (placed)
+     - +10.1 (FF)
+     - 0
+     - -
+     - 33,642 die
+     - ``c01_outline_trial.rst``
+   * - C09
+     - compact trial, 229.824 um die, activation channel 16.5 um (chosen)
+     - global route
+     - -32.9 (placed), +27.8
+     - -49.6 (placed)
+     - +10.2 (FF)
+     - 0
+     - -
+     - 35,213 die
+     - ``c01_outline_trial.rst``
+   * - C10
+     - compact trial, 217.728 um die, activation channel 16.5 um
+     - clock tree stopped (script fault at a tap of 12 registers)
+     - +15.7 (placed)
+     - 0 (placed)
+     - -
+     - -
+     - -
+     - 31,604 die
+     - ``c01_outline_trial.rst``
