@@ -8,7 +8,8 @@ first full sign-off added SR-4 to SR-6. Release 1.1 (idle power and leakage
 recovery) added SR-7 and SR-8, and release 1.2 (spare cells and the mask
 floor made in the metal layers) SR-9 to SR-14. Release 1.3 (a new base
 whose clock tree meets the insertion target by sign-off's parasitics)
-added CR-1 to CR-4, and release 1.4 (the 1.2 GHz grade) FR-1 to FR-9.
+added CR-1 to CR-4, release 1.4 (the 1.2 GHz grade) FR-1 to FR-9, and
+release 1.5 (the compact derivative) CD-1 to CD-3.
 Each fault below is fixed in the specification, and the last column names
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -357,6 +358,41 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - The own clock check measures both grades' routed layouts.
      - own clock check on F01 and R08 at SS, TT and FF
 
+   * - CD-1
+     - The derivative kept the 1.06 GHz block's target of 53% starting
+       utilization, and the own floorplan check holds the floorplan to it
+       within 2 points. The chosen outline starts at 68.03% (the largest
+       candidate at 58.71%), so the check, and with it the derivative's
+       layout steps in CI, failed at every candidate.
+     - medium
+     - The derivative's settings give its own starting utilization, 68%
+       for the chosen outline, which the specification derives from it.
+     - own floorplan check on the derivative (``make check-floorplan
+       GRADE=compact``) and CI's layout steps of the derivative
+   * - CD-2
+     - At a 217.728-um die (C10) the lane 16-31 tap was nearest to only 12
+       registers, and the tree builder gave them no tree. The SRAM gates of
+       W2, W3 and aux 1 then hung on the branch net, and the clock stage
+       stopped on a script error while it walked up from such a gate, so
+       that candidate was never judged on its bars.
+     - low
+     - None in this release. The fault needs a tap with ten registers or
+       fewer, which no configuration has (19 at the derivative's lane 16-31
+       tap, 31 in R08), and a change of the shared clock script would
+       reopen the released grades' trees. It is listed as a known limit.
+     - clock stage of the derivative (D01), own clock check at SS, TT and FF
+   * - CD-3
+     - Two figures of the derivative's plan did not hold for the floorplan
+       it uses. The south band keeps 38.83 um west of aux 0 at 217.728 um,
+       not the stated 39 um at every candidate, and with the activation
+       channel at 16.5 um the longest clock branch is 111.4 um at
+       247.104 um and 98.2 um at 224.640 um, not 111.3 and 97.0 um, which
+       were the planned ratio's.
+     - low
+     - Figures corrected. Both still lead to the same outline and to two
+       buffers a branch.
+     - floorplan and clock stage logs of C05, C08 and C10
+
 The review also checked, and found to close: the outline of about 246 x 164
 um, the pin counts per edge (west 34, east 34, south 55, north 84), the
 weight-word and cycle table, the accumulator range, the weight and
@@ -392,3 +428,25 @@ double answer in 21,000 trials, with 3 cycles of margin). It did not
 simulate a runt pulse on ``rst_n`` that might clear one of the compute
 domain's two reset synchronizers and not the other; the specification sets
 no minimum pulse width, and this stays open.
+
+For release 1.5 the review also worked, and found to close: the placed
+density of each channel and of the south band at the chosen outline
+(56.0%, 53.0% and 53.6% in the channels and 51.5% in the band at C09,
+under the 60% target, although R08's own spread of cells would have put
+82% into the lane 16-31 channel), the pins per edge (west and east at
+0.384 um from 28.19 to 40.89 um, the south groups at 2.0 um, 89.5 to
+94.4 um and 137.6 to 147.4 um, clear of each other and of both aux
+macros, and the 11.95-um north group 1.28 um inside the halos of the
+activation channel), the activation channel's M3 use (R08's demand in a
+16.5-um channel would need 98%, but C09 used 81.9% because placement moved
+logic out of the channel), the clock tree with two buffers a branch
+(305.1 ps and 38.5 ps at SS at C09), the static drop (0.76% by power
+density against the block's 1.5%), the ``south_ready`` branch to the
+sequencer's phase register (about 95 um from the pin against 116 um in
+R08, +69.3 ps at placement with ideal clocks), the abutted hop (port
+registers in their 12-um bands and one model on both sides), the 14-um
+gap rule, the taps, the power grid pitches against the new width, the scan
+chains, the 1.728-um grid (133 steps) and the hand-off cell name. With the
+chip's M8 straps at 60 um per rail, the drop estimated from R07 rises to
+1.43% at the chosen outline, 0.07 point under the block's share, which
+``make feed-pitch GRADE=compact`` measures on the routed layout.

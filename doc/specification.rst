@@ -1304,7 +1304,8 @@ the trial added.
 
 The block's target of 53% starting utilization belongs to its outline.
 The derivative's outline is the target that replaces it, so its starting
-utilization follows from the chosen die and is reported, not held to 53%.
+utilization follows from the chosen die (68.0% for run C09's outline) and
+the derivative's settings give that figure to the floorplan check.
 
 Floorplan
 ~~~~~~~~~
@@ -1329,7 +1330,7 @@ macros (166.44 um together) leave less width to the three channels.
   plan of its own, since the pin side rules and the clock taps follow from
   the present row.
 - The aux macros stay on the south edge at 18% and 74% of the core width.
-  Beside them the band keeps at least 39 um of width at every candidate.
+  Beside them the band keeps at least 38 um of width at every candidate.
 - West and east pins keep 8 M4 tracks (0.384 um) between them, and their
   12.67-um window stays centred in the south band, clear of the aux macros.
   East pins take the y tracks of the west pins of the same name.
@@ -1342,8 +1343,8 @@ macros (166.44 um together) leave less width to the three channels.
   smaller area, so the drop rises roughly as the power density.
 - The clock trunk, hub and five taps are placed by the rules of section
   Clock tree. The hub moves to the middle of the smaller south band. The
-  longest branch shrinks from 120.1 um to 111.3 um at 247.104 um and to
-  97.0 um at 224.640 um, so it drops from three buffers to two at 120-um
+  longest branch shrinks from 120.1 um to 111.4 um at 247.104 um and to
+  98.2 um at 224.640 um, so it drops from three buffers to two at 120-um
   spacing.
 
 Trial bars and margins
@@ -1391,3 +1392,16 @@ chosen, and its outline and pins are frozen.
 - The drop is estimated at the trial by scaling R08's 0.59% with the
   power density (0.79% at 224.640 um), and measured on the chosen layout.
   Both rest on the typical-only SRAM views and are estimates.
+
+Chosen outline
+~~~~~~~~~~~~~~
+
+The trial (runs C01 to C10) chose 229.824 x 153.216 um, 35,212.7 um2 or
+77.6% of the block's area, the smallest candidate that met every bar and
+margin: placed setup -32.9 ps, no overflow, at most 81.9% of any layer's
+tracks, and 305.1 ps of insertion with 38.5 ps of skew at SS. The next
+smaller one (224.640 um) needed 88.2% of the activation channel's M3
+tracks. The outline and the pins are frozen with it, and the pin order
+table of the derivative lists them. The core spans 1.080 to 228.744 um by
+1.080 to 152.010 um (559 rows), and the channels are 22.36, 16.50 and
+22.36 um wide.

@@ -7,6 +7,9 @@ if {[info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne ""} {
   set floorplan_die [list $::env(OUTLINE_WIDTH) [format %.3f [expr {$::env(OUTLINE_WIDTH) / $floorplan_aspect}]]]
 }
 
+# Starting utilization follows from the outline, 68% at run C09's.
+set floorplan_utilization 0.68
+
 # Abutted copies share one grid only at a multiple of 1.728 um.
 set outline_grid 1.728
 set grid_steps [expr {[lindex $floorplan_die 0] / $outline_grid}]
