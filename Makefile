@@ -804,7 +804,7 @@ HANDOFF_COPIES = $(foreach file,$(NAMED_FILES),$(notdir $(file))=$(file)) $(fore
 NAMED_FRESH = $(foreach file,$(NAMED_FILES),--fresh $(file) $(NAMED)/names.sha)
 
 $(NAMED)/names.sha: FORCE
-	$(call stamp,$@,$(foreach pair,$(NAMED_PAIRS),$(firstword $(subst =, ,$(pair)))) scripts/rename_cell.py,$(KLAYOUT_VERSION) $(HANDOFF_TOP))
+	$(call stamp,$@,$(foreach pair,$(NAMED_PAIRS),$(firstword $(subst =, ,$(pair)))) scripts/rename_cell.py,$(KLAYOUT_VERSION))
 
 $(NAMED)/names.done: $(NAMED)/names.sha
 	$(PYTHON) scripts/rename_cell.py --old $(TOP) --new $(HANDOFF_TOP) $(NAMED_PAIRS) > $(NAMED)/names.log 2>&1 \
