@@ -31,3 +31,19 @@ nyeri_tse_1200,setup_slack_ns,0.011092
 nyeri_tse_1200,synth_cells,54267
 nyeri_tse_1200,timed_endpoints,63173
 nyeri_tse_1200,wire_length_um,507988
+nyeri_tse_compact,bench_frame_cycles,183502
+nyeri_tse_compact,bench_mask_latency_cycles,183881
+nyeri_tse_compact,bench_passthrough_cycles,3
+nyeri_tse_compact,cell_area_um2,9702.13
+nyeri_tse_compact,core_area_um2,34361.3
+nyeri_tse_compact,die_area_um2,35212.7
+nyeri_tse_compact,excepted_endpoints,178
+nyeri_tse_compact,exceptions,9
+nyeri_tse_compact,hold_slack_ns,0.005398
+nyeri_tse_compact,max_delays_ns,0.943
+nyeri_tse_compact,period_ns,0.943
+nyeri_tse_compact,power_mw,30.8335
+nyeri_tse_compact,setup_slack_ns,0.01098
+nyeri_tse_compact,synth_cells,53448
+nyeri_tse_compact,timed_endpoints,63179
+nyeri_tse_compact,wire_length_um,489822
