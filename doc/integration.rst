@@ -2,7 +2,9 @@ Nyeri-TSE integration
 =====================
 
 ``nyeri_tse`` is one hard block of 260.928 x 173.952 um, closed flat in two
-speed grades: 943 ps (1.06 GHz) and 833 ps (1.2 GHz). The headset SoC places
+speed grades: 943 ps (1.06 GHz) and 833 ps (1.2 GHz). A compact derivative,
+``nyeri_tse_compact``, is the 1.06 GHz block in 229.824 x 153.216 um
+(section Compact derivative). The headset SoC places
 four copies in a row, one per enrolled talker. The spectrum stream enters the west copy, passes every copy
 from west to east, and the east pins of each copy land on the west pins of
 the next. Each copy sends its masked spectrum south and has its own register
@@ -52,6 +54,158 @@ for the 1.2 GHz grade and serving both:
 - The south stream is sent from two output slots in turn, which keeps
   ``south_ready`` off all but four registers. The stream's protocol, rate
   (one bin a cycle) and latency are unchanged.
+
+Compact derivative
+------------------
+
+``nyeri_tse_compact`` is the 1.06 GHz block in a smaller outline of
+229.824 x 153.216 um (35,212.7 um2, 77.6% of the block's area), for a row
+that must be shorter. It has the block's RTL, function, register map,
+constraints, pin order and port budgets, and every target of the 1.06 GHz
+block but the outline (specification, section Compact derivative). Figures
+named D01 are from its layout.
+
+The chip picks a variant by the files it takes. ``make handoff
+GRADE=compact`` writes the derivative's files to ``build/compact/handoff``,
+and every one of them carries the cell name ``nyeri_tse_compact``: the GDS
+top cell, the LEF macro, the Liberty library and cell, the netlist module
+and the SPEF design. One chip library can therefore hold both abstracts.
+Inside, the instances and nets keep the names of the block, and the
+stand-alone constraints are the block's, resolved on the derivative's
+layout. The derivative runs at 943 ps only, like the 1.06 GHz block. All
+four copies of a row should be of one variant, since only two copies of
+one variant have been timed side by side.
+
+The derivative abuts like the block. Its width is 133 times 1.728 um, so a
+copy placed one width east of another continues its sites and vertical
+tracks. Four copies in a row take 919.296 x 153.216 um, at a pitch of
+229.824 um, every copy R0 (N). The core lies 1.080 um inside the die, and
+the rules of section Placing copies in the row hold as they are.
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+     - pitch (um)
+   * - west
+     - 34, as the block's
+     - M4
+     - x 0.042, y 28.206 to 40.878
+     - 0.384 (8 tracks)
+   * - east
+     - 34
+     - M4
+     - x 229.782, y as the west pins
+     - 0.384
+   * - south
+     - 55, as the block's
+     - M5
+     - y 0.042; x 1.980 and 2.268; 89.484 to 94.380; 137.580 to 147.372
+     - 0.288 (6 tracks)
+   * - north
+     - 84, as the block's (``ctrl_clk`` at x 115.980)
+     - M5
+     - y 153.174, x 108.924 to 120.876
+     - 0.144 (3 tracks)
+   * - supply
+     - ``VDD``, ``VSS``, 21 straps each
+     - M7
+     - VDD at x = 8.48 + 10.8 k um, VSS at x = 3.08 + 10.8 k um (k = 0 to 20)
+     -
+
+The full list is the derivative's pin order table (*Pin order of
+nyeri_tse_compact*).
+
+.. list-table:: Clock of the derivative (D01, own clock check)
+   :header-rows: 1
+
+   * - corner
+     - latest arrival (ps)
+     - mean arrival (ps)
+     - skew (ps)
+   * - SS
+     - 296.2
+     - 247.9
+     - 39.9
+   * - TT
+     - 227.6
+     - 195.0
+     - 27.8
+   * - FF
+     - 194.1
+     - 167.4
+     - 23.5
+
+The abutment check of two derivative copies on one clock net, timed from
+the derivative's views, gave hop slacks of +481.9 ps (setup) and +204.4 ps
+(hold) at SS and +709.3 ps and +81.9 ps at FF. The chip must keep the skew
+between neighbouring ``clk`` pins, with its own margins, inside 81.9 ps.
+
+Port timing on sign-off's parasitics (D01), setup at SS and hold at FF with
+the budgets counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (ps)
+     - hold (ps)
+   * - west inputs
+     - +282.2
+     - +18.9 (all inputs)
+   * - east outputs
+     - +232.1
+     - +36.5 (all outputs)
+   * - ``south_ready``
+     - +19.9
+     -
+   * - south stream outputs
+     - +28.4
+     -
+
+The derivative's supply pins are 21 M7 straps of each rail at the block's
+pitch, from y 1.071 um to the top of its core. With the chip's M8 straps
+placed as in section Power, the sign-off analysis on D01's 30.8 mW
+workload at SS (``make feed-pitch GRADE=compact``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch per rail (um)
+     - feed points VDD, VSS
+     - VDD drop
+     - VSS drop
+   * - 20
+     - 168, 147
+     - 0.71% (4.5 mV)
+     - 0.41% (2.6 mV)
+   * - 40
+     - 84, 84
+     - 0.84% (5.3 mV)
+     - 0.59% (3.7 mV)
+   * - 60
+     - 63, 63
+     - 1.01% (6.4 mV)
+     - 1.00% (6.3 mV)
+   * - 80
+     - 42, 42
+     - 1.43% (9.0 mV)
+     - 1.38% (8.7 mV)
+   * - 120
+     - 42, 42
+     - 1.59% (10.0 mV)
+     - 1.55% (9.8 mV)
+
+The rule of section Power holds for the derivative as well: chip M8 straps
+at 60 um per rail or closer keep its drop inside the block's 1.5% share
+(80 um does too, at 1.43%, and 120 um does not).
+At one frame every 4 ms the derivative takes 4.72 mW at SS (4.98 mW at TT)
+with the macros' estimates while selected, a frame 3.56 uJ and the idle
+time 4.01 mW (``make power GRADE=compact``), all estimates on the
+typical-only SRAM views.
 
 Placing copies in the row
 -------------------------
@@ -564,7 +718,8 @@ Hand-off files
 --------------
 
 ``make handoff`` collects the files below in ``build/handoff`` (the
-1.2 GHz grade's in ``build/1200/handoff``) and writes
+1.2 GHz grade's in ``build/1200/handoff``, the derivative's, named
+``nyeri_tse_compact*``, in ``build/compact/handoff``) and writes
 ``MANIFEST.txt`` with the commit and the SHA-256 and source of each file.
 It fails when a file is missing, differs from the manifest or is older than
 its inputs, and it holds the LEF's outline and pins to the GDS and the pin

@@ -270,3 +270,13 @@ named in their record.
      - -
      - 31,604 die
      - ``c01_outline_trial.rst``
+   * - D01
+     - release 1.5, compact derivative (229.824 x 153.216 um), commit 8413b80 with R08 and F01 rebuilt
+     - GDS, whole sign-off under the release bars (clean clone)
+     - +11.0 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 35,213 die
+     - ``d01_compact.rst``
