@@ -71,7 +71,6 @@ module nyeri_tse (
   logic         command_start;
   logic         command_finish;
   logic         command_done;
-  logic         enroll_frames_zero;
   logic         frame_done;
   logic         enroll_counted;
   logic         enroll_done;
@@ -282,7 +281,6 @@ module nyeri_tse (
     .command_done       (command_done),
     .command_start      (command_start),
     .command_finish     (command_finish),
-    .enroll_frames_zero (enroll_frames_zero),
     .weight_ce          (csr_weight_ce),
     .weight_we          (csr_weight_we),
     .weight_bank        (csr_weight_bank),
@@ -348,7 +346,6 @@ module nyeri_tse (
     .frame_operate      (frame_operate),
     .command_start      (command_start),
     .command_finish     (command_finish),
-    .enroll_frames_zero (enroll_frames_zero),
     .cond_mask          (cond_mask),
     .layer_shift        (layer_shift),
     .south_done         (south_done),

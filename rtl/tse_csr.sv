@@ -41,7 +41,6 @@ module tse_csr (
 
   output logic         command_start,
   output logic         command_finish,
-  output logic         enroll_frames_zero,
 
   output logic         weight_ce,
   output logic         weight_we,
@@ -328,8 +327,6 @@ module tse_csr (
       end
     end
   end
-
-  assign enroll_frames_zero = (enroll_frames == 16'd0);
 
   // LATENCY
   // The count is 1 two cycles after the last bin was on the west port, and

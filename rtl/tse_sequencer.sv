@@ -9,7 +9,6 @@ module tse_sequencer (
   input  logic         frame_operate,
   input  logic         command_start,
   input  logic         command_finish,
-  input  logic         enroll_frames_zero,
   input  logic [14:0]  cond_mask,
   input  logic [79:0]  layer_shift,
   input  logic         south_done,          // last bin of the frame taken south
@@ -1046,7 +1045,7 @@ module tse_sequencer (
             gru2_valid     <= 1'b0;
             pending_finish <= command_finish;
             guard_count    <= 3'd0;
-            if (command_start || enroll_frames_zero) begin
+            if (command_start) begin
               sums_clear <= 1'b1;
               phase      <= PHASE_SUMS;
             end else begin

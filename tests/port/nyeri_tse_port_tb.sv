@@ -118,7 +118,6 @@ module nyeri_tse_port_tb;
     .command_done       (1'b0),
     .command_start      (),
     .command_finish     (),
-    .enroll_frames_zero (),
     .weight_ce          (),
     .weight_we          (),
     .weight_bank        (),
