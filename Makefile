@@ -757,7 +757,9 @@ handoff-sdc: $(HANDOFF_SDC)
 .SECONDARY: $(HANDOFF_SDC_STAMPS)
 
 # The block must time alike with the project's constraints and the
-# stand-alone ones at every corner in both modes.
+# stand-alone ones at every corner in both modes. The stand-alone side is
+# read without the grade's period in the environment, as a chip session
+# reads it.
 SDC_CHECK_RUNS = $(HANDOFF_SDC_RUNS)
 
 $(OWN)/sdc.sha: $(HANDOFF_SDC) FORCE
@@ -773,8 +775,9 @@ check-sdc:
 	@for run in $(SDC_CHECK_RUNS); do \
 	  case $$run in shift_*) project=$(SDC_SHIFT);; *) project=$(SDC_FUNC);; esac; \
 	  for side in project handoff; do \
-	    sdc=$$project; test $$side = project || sdc=$(VIEWS)/$(TOP)_$$run.sdc; \
-	    IN_DB=$(PNR)/6_final.odb SDC=$$sdc SPEF_STEM=$(PNR)/6_final CORNER=$${run#*_} OUT=$(OWN)/sdc_check/$$run.$$side.txt \
+	    sdc=$$project; environment=; \
+	    test $$side = project || { sdc=$(VIEWS)/$(TOP)_$$run.sdc; environment="-u CLK_PERIOD_PS"; }; \
+	    env $$environment IN_DB=$(PNR)/6_final.odb SDC=$$sdc SPEF_STEM=$(PNR)/6_final CORNER=$${run#*_} OUT=$(OWN)/sdc_check/$$run.$$side.txt \
 	      $(call place_and_route,scripts/sdc_check.tcl,$(OWN)/sdc_check/$$run.$$side.log) > /dev/null \
 	      || { tail -20 $(OWN)/sdc_check/$$run.$$side.log; exit 1; }; \
 	  done; \

@@ -79,6 +79,33 @@ proc resolved_delay {line budget_clocks} {
   return "$indent$command -clock $clock $before-$side [format %.4f [expr {$value + $arrival}]]$after"
 }
 
+# COMPUTE PERIOD
+# The project's constraints take the grade's period from the environment,
+# which a chip session does not set, so the file gets the value resolved here,
+# and the comment lines that speak of the variable go.
+if {[string match *CLK_PERIOD_PS* $text]} {
+  if {![info exists ::clk_period]} { error "$sdc sets no clk_period" }
+  if {![regsub {\nif\s*\{\[info exists ::env\(CLK_PERIOD_PS\)\]\}\s*\{\s*\n\s*set clk_period \$::env\(CLK_PERIOD_PS\)\s*\n\s*\}} $text {} text]} {
+    error "$sdc takes the compute period in a form not known here"
+  }
+  if {[regexp -all -line {^\s*set\s+clk_period\s} $text] != 1} { error "$sdc sets clk_period other than once" }
+  regsub -line {^(\s*set\s+clk_period\s+)\S+\s*$} $text "\\1$::clk_period" text
+  set kept {}
+  set dropping 0
+  foreach line [split $text \n] {
+    if {![string match "#*" [string trimleft $line]]} {
+      set dropping 0
+    } elseif {[string match *CLK_PERIOD_PS* $line]} {
+      set dropping 1
+    }
+    if {!$dropping} { lappend kept $line }
+  }
+  set text [join $kept \n]
+}
+if {[string match {*::env(*} $text] || [string match *CLK_PERIOD_PS* $text]} {
+  error "$sdc reads the environment in a form not known here"
+}
+
 # STAND-ALONE CONSTRAINTS
 # The routed block always has its tree, so the clocks are propagated
 # outright, and the helper's lines give way to the numbers.

@@ -91,6 +91,13 @@ command = "make check-sdc GRADE=1200 THREADS=4"
 says = "SDC FAIL"
 needs = ["build/1200/pnr/6_final.odb", "build/1200/pnr/6_final.ss.spef", "build/1200/pnr/6_final.tt.spef", "build/1200/pnr/6_final.ff.spef"]
 
+[[fault]]
+name = "period_from_environment"
+build = "python3 tests/faults/period_from_environment.py build/1200"
+command = "make check-sdc GRADE=1200 THREADS=4"
+says = "SDC FAIL"
+needs = ["build/1200/pnr/6_final.odb", "build/1200/pnr/6_final.ss.spef", "build/1200/pnr/6_final.tt.spef", "build/1200/pnr/6_final.ff.spef"]
+
 # POWER FEED POINTS (written by scripts/power_sources.py)
 [power.sources]
 VDD = [["M7", 8.480, 10.0], ["M7", 8.480, 30.0], ["M7", 8.480, 50.0], ["M7", 8.480, 70.0], ["M7", 8.480, 90.0], ["M7", 8.480, 110.0], ["M7", 8.480, 130.0], ["M7", 8.480, 150.0], ["M7", 8.480, 170.0], ["M7", 19.280, 10.0], ["M7", 19.280, 30.0], ["M7", 19.280, 50.0], ["M7", 19.280, 70.0], ["M7", 19.280, 90.0], ["M7", 19.280, 110.0], ["M7", 19.280, 130.0], ["M7", 19.280, 150.0], ["M7", 19.280, 170.0], ["M7", 30.080, 10.0], ["M7", 30.080, 30.0], ["M7", 30.080, 50.0], ["M7", 30.080, 70.0], ["M7", 30.080, 90.0], ["M7", 30.080, 110.0], ["M7", 30.080, 130.0], ["M7", 30.080, 150.0], ["M7", 30.080, 170.0], ["M7", 40.880, 10.0], ["M7", 40.880, 30.0], ["M7", 40.880, 50.0], ["M7", 40.880, 70.0], ["M7", 40.880, 90.0], ["M7", 40.880, 110.0], ["M7", 40.880, 130.0], ["M7", 40.880, 150.0], ["M7", 40.880, 170.0], ["M7", 51.680, 10.0], ["M7", 51.680, 30.0], ["M7", 51.680, 50.0], ["M7", 51.680, 70.0], ["M7", 51.680, 90.0], ["M7", 51.680, 110.0], ["M7", 51.680, 130.0], ["M7", 51.680, 150.0], ["M7", 51.680, 170.0], ["M7", 62.480, 10.0], ["M7", 62.480, 30.0], ["M7", 62.480, 50.0], ["M7", 62.480, 70.0], ["M7", 62.480, 90.0], ["M7", 62.480, 110.0], ["M7", 62.480, 130.0], ["M7", 62.480, 150.0], ["M7", 62.480, 170.0], ["M7", 73.280, 10.0], ["M7", 73.280, 30.0], ["M7", 73.280, 50.0], ["M7", 73.280, 70.0], ["M7", 73.280, 90.0], ["M7", 73.280, 110.0], ["M7", 73.280, 130.0], ["M7", 73.280, 150.0], ["M7", 73.280, 170.0], ["M7", 84.080, 10.0], ["M7", 84.080, 30.0], ["M7", 84.080, 50.0], ["M7", 84.080, 70.0], ["M7", 84.080, 90.0], ["M7", 84.080, 110.0], ["M7", 84.080, 130.0], ["M7", 84.080, 150.0], ["M7", 84.080, 170.0], ["M7", 94.880, 10.0], ["M7", 94.880, 30.0], ["M7", 94.880, 50.0], ["M7", 94.880, 70.0], ["M7", 94.880, 90.0], ["M7", 94.880, 110.0], ["M7", 94.880, 130.0], ["M7", 94.880, 150.0], ["M7", 94.880, 170.0], ["M7", 105.680, 10.0], ["M7", 105.680, 30.0], ["M7", 105.680, 50.0], ["M7", 105.680, 70.0], ["M7", 105.680, 90.0], ["M7", 105.680, 110.0], ["M7", 105.680, 130.0], ["M7", 105.680, 150.0], ["M7", 105.680, 170.0], ["M7", 116.480, 10.0], ["M7", 116.480, 30.0], ["M7", 116.480, 50.0], ["M7", 116.480, 70.0], ["M7", 116.480, 90.0], ["M7", 116.480, 110.0], ["M7", 116.480, 130.0], ["M7", 116.480, 150.0], ["M7", 116.480, 170.0], ["M7", 127.280, 10.0], ["M7", 127.280, 30.0], ["M7", 127.280, 50.0], ["M7", 127.280, 70.0], ["M7", 127.280, 90.0], ["M7", 127.280, 110.0], ["M7", 127.280, 130.0], ["M7", 127.280, 150.0], ["M7", 127.280, 170.0], ["M7", 138.080, 10.0], ["M7", 138.080, 30.0], ["M7", 138.080, 50.0], ["M7", 138.080, 70.0], ["M7", 138.080, 90.0], ["M7", 138.080, 110.0], ["M7", 138.080, 130.0], ["M7", 138.080, 150.0], ["M7", 138.080, 170.0], ["M7", 148.880, 10.0], ["M7", 148.880, 30.0], ["M7", 148.880, 50.0], ["M7", 148.880, 70.0], ["M7", 148.880, 90.0], ["M7", 148.880, 110.0], ["M7", 148.880, 130.0], ["M7", 148.880, 150.0], ["M7", 148.880, 170.0], ["M7", 159.680, 10.0], ["M7", 159.680, 30.0], ["M7", 159.680, 50.0], ["M7", 159.680, 70.0], ["M7", 159.680, 90.0], ["M7", 159.680, 110.0], ["M7", 159.680, 130.0], ["M7", 159.680, 150.0], ["M7", 159.680, 170.0], ["M7", 170.480, 10.0], ["M7", 170.480, 30.0], ["M7", 170.480, 50.0], ["M7", 170.480, 70.0], ["M7", 170.480, 90.0], ["M7", 170.480, 110.0], ["M7", 170.480, 130.0], ["M7", 170.480, 150.0], ["M7", 170.480, 170.0], ["M7", 181.280, 10.0], ["M7", 181.280, 30.0], ["M7", 181.280, 50.0], ["M7", 181.280, 70.0], ["M7", 181.280, 90.0], ["M7", 181.280, 110.0], ["M7", 181.280, 130.0], ["M7", 181.280, 150.0], ["M7", 181.280, 170.0], ["M7", 192.080, 10.0], ["M7", 192.080, 30.0], ["M7", 192.080, 50.0], ["M7", 192.080, 70.0], ["M7", 192.080, 90.0], ["M7", 192.080, 110.0], ["M7", 192.080, 130.0], ["M7", 192.080, 150.0], ["M7", 192.080, 170.0], ["M7", 202.880, 10.0], ["M7", 202.880, 30.0], ["M7", 202.880, 50.0], ["M7", 202.880, 70.0], ["M7", 202.880, 90.0], ["M7", 202.880, 110.0], ["M7", 202.880, 130.0], ["M7", 202.880, 150.0], ["M7", 202.880, 170.0], ["M7", 213.680, 10.0], ["M7", 213.680, 30.0], ["M7", 213.680, 50.0], ["M7", 213.680, 70.0], ["M7", 213.680, 90.0], ["M7", 213.680, 110.0], ["M7", 213.680, 130.0], ["M7", 213.680, 150.0], ["M7", 213.680, 170.0], ["M7", 224.480, 10.0], ["M7", 224.480, 30.0], ["M7", 224.480, 50.0], ["M7", 224.480, 70.0], ["M7", 224.480, 90.0], ["M7", 224.480, 110.0], ["M7", 224.480, 130.0], ["M7", 224.480, 150.0], ["M7", 224.480, 170.0], ["M7", 235.280, 10.0], ["M7", 235.280, 30.0], ["M7", 235.280, 50.0], ["M7", 235.280, 70.0], ["M7", 235.280, 90.0], ["M7", 235.280, 110.0], ["M7", 235.280, 130.0], ["M7", 235.280, 150.0], ["M7", 235.280, 170.0], ["M7", 246.080, 10.0], ["M7", 246.080, 30.0], ["M7", 246.080, 50.0], ["M7", 246.080, 70.0], ["M7", 246.080, 90.0], ["M7", 246.080, 110.0], ["M7", 246.080, 130.0], ["M7", 246.080, 150.0], ["M7", 246.080, 170.0], ["M7", 256.880, 10.0], ["M7", 256.880, 30.0], ["M7", 256.880, 50.0], ["M7", 256.880, 70.0], ["M7", 256.880, 90.0], ["M7", 256.880, 110.0], ["M7", 256.880, 130.0], ["M7", 256.880, 150.0], ["M7", 256.880, 170.0]]
