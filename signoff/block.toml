@@ -57,18 +57,6 @@ reason = "the compute domain's direct reset drops the acknowledge and compute-up
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["rst_n"]
-to = ["u_sequencer.phase", "u_sequencer.frame_done", "u_csr.seen_low", "u_csr.ack_q",
-      "u_mask_applier.bin_valid", "u_mask_applier.credit_used", "u_mask_applier.in_ready", "u_mask_applier.pop_q",
-      "u_mask_applier.product_valid", "u_mask_applier.queue_count", "u_mask_applier.queue_read", "u_mask_applier.queue_write",
-      "u_mask_applier.g_slot[0].valid", "u_mask_applier.g_slot[1].valid", "u_mask_applier.g_slot[0].data", "u_mask_applier.g_slot[1].data",
-      "u_mask_applier.read_slot", "u_mask_applier.write_slot", "u_mask_applier.u_pipe_gate.u_cell*.ENA",
-      "u_mask_applier.g_queue*.u_entry_gate.u_cell*.ENA"]
-reason = "the direct reset is asserted at once and released on clk through its synchronizer; it drops south_valid, the acknowledge and the frame state with clk stopped, and so reaches the south handshake's state and the output slots; what it disturbs at assertion is cleared by the synchronous reset two cycles later, and its release is synchronous to clk"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
 from = ["ctrl_rst_n"]
 to = ["u_regport.ack_q", "u_regport.irq_q"]
 reason = "the control domain's direct reset drops reg_ack and reg_irq with ctrl_clk stopped; its release is synchronous to ctrl_clk"
