@@ -300,6 +300,7 @@ module nyeri_tse (
   // STREAMS
   tse_stream_in u_stream_in (
     .clk           (clk),
+    .rst_direct_n  (rst_direct_n),
     .rst_n         (rst_sync_n),
     .west_valid    (west_valid),
     .west_last     (west_last),

@@ -145,8 +145,10 @@ module tse_csr (
       end
 
       case (state)
+        // No access starts once the direct reset has fallen, two edges
+        // before the synchronous reset acts.
         ACCESS_IDLE: begin
-          if (request && seen_low) begin
+          if (request && seen_low && rst_direct_n) begin
             state <= ACCESS_EXEC;
           end
         end

@@ -74,7 +74,7 @@ module tse_regport (
   // request that was already high when it left reset, so up_sync stays low
   // until the refusal.
   always_ff @(posedge ctrl_clk) begin
-    if (!rst_n || up_sync) begin
+    if (!rst_n || !rst_direct_n || up_sync) begin
       down_count <= '0;
     end else if (down_count != 3'(DOWN_CYCLES)) begin
       down_count <= down_count + 3'd1;
@@ -82,11 +82,16 @@ module tse_regport (
   end
 
   // ACCESS SEQUENCE
+  // The direct reset holds the sequence from the first edge after the fall,
+  // two edges before the synchronous reset acts, so that nothing is launched
+  // or answered during a reset. It stays low for two edges at least, and
+  // every output of the sequence is a register, so an edge that the fall
+  // catches leaves nothing behind.
   assign local_access = (reg_addr[13:1] == 13'd0);
   assign status_write = reg_we && reg_addr[0] && reg_wdata[1];
 
   always_ff @(posedge ctrl_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_direct_n) begin
       state     <= PORT_IDLE;
       ack_q     <= 1'b0;
       rdata_q   <= 32'd0;
@@ -151,20 +156,14 @@ module tse_regport (
           end
         end
       endcase
-
-      // A reset that ends before the synchronous reset has acted must not
-      // bring a stale acknowledge back.
-      if (!rst_direct_n) begin
-        ack_q <= 1'b0;
-      end
     end
   end
 
   // HELD REQUEST
   // The request is held without a reset. It changes only once the compute
-  // side has dropped its acknowledge, so it is stable whenever the compute
-  // side may sample it, even across a reset of this domain.
-  assign launch = (state == PORT_IDLE) && reg_req && !local_access && up_sync && !ack_sync;
+  // side has dropped its acknowledge, and never during a reset of this
+  // domain, so it is stable whenever the compute side may sample it.
+  assign launch = rst_n && rst_direct_n && (state == PORT_IDLE) && reg_req && !local_access && up_sync && !ack_sync;
 
   always_ff @(posedge ctrl_clk) begin
     if (launch) begin

@@ -25,10 +25,7 @@ module tse_reset_sync (
   end
 
   // TEST BYPASS
-  // The synchronous reset takes the direct one as well, so that it acts from
-  // the first edge after the fall and no logic runs on into its own reset.
-  // The delay stages only hold it for two more edges after the release.
   assign rst_direct_n = test_mode ? rst_n : async_stage[1];
-  assign rst_sync_n   = test_mode ? rst_n : (async_stage[1] && delay_stage[1]);
+  assign rst_sync_n   = test_mode ? rst_n : delay_stage[1];
 
 endmodule

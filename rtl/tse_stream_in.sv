@@ -1,6 +1,7 @@
 // West input stage: pass-through, frame check, features and raw bins.
 module tse_stream_in (
   input  logic         clk,
+  input  logic         rst_direct_n,
   input  logic         rst_n,
 
   input  logic         west_valid,
@@ -69,7 +70,11 @@ module tse_stream_in (
   assign idle         = !engine_active && !taking && (ready_pipe == 3'b000);
   assign first_bin    = armed && west_valid_q && (bin_count == 7'd0);
   assign frame_accept = first_bin && idle && (mode == 2'd1 || mode == 2'd2);
-  assign take         = first_bin ? frame_accept : taking;
+  // No bin is taken once the direct reset has fallen, two edges before the
+  // synchronous reset acts. The raw-bin and feature writes follow take, and
+  // their addresses have no reset, so an edge that the fall catches writes
+  // a bin to its own row or not at all.
+  assign take         = rst_direct_n && (first_bin ? frame_accept : taking);
   assign complete     = armed && west_valid_q && west_last_q && (bin_count == 7'd127);
   assign frame_end    = complete && take;
 
