@@ -112,9 +112,12 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        could write a staged row to row 0 or shorten a gated clock pulse.
      - high
      - Two plain flip-flops delay the synchronizer output into the
-       synchronous reset. Only south_valid, the acknowledge
-       and the compute-up level see the direct output, and through
-       south_valid the south handshake (SR-4).
+       synchronous reset. Only south_valid, the acknowledge, the compute-up
+       level, the register port's sequence, the compute side's start of an
+       access and the input stage's taking of bins see the direct output,
+       and through south_valid the south handshake (SR-4). Each of these
+       takes its reset or its own next value at the edge that the fall
+       meets, and the SRAM addresses behind them have no reset.
      - sign-off crossings (reset scheme); ``compute_reset``
    * - SR-3
      - GRU state and feature history in SRAM had no defined start, so the
@@ -418,16 +421,17 @@ and equivalence (a copy adds no flop and takes the gate's own nets).
 
 For release 1.4 the review also worked, and found to close: the register
 budget (763 to 778 ps between registers), the SRAM read with its derate,
-the output slots by cycles and in a directed bench (one bin a cycle, three
-cycles from acceptance to the port, at most five credits, no bin lost or
-sent twice over 2,400 resets in mid-traffic, and a bench that catches four
-or six credits), the 2:1 output select within 228 ps, the SLVT share (at
-most 20.6% even if every added cell were SLVT), the abutted hop (about
-+350 ps at 833 ps from R07's check), and the refusal rule (no hang and no
-double answer in 21,000 trials, with 3 cycles of margin). It did not
-simulate a runt pulse on ``rst_n`` that might clear one of the compute
-domain's two reset synchronizers and not the other; the specification sets
-no minimum pulse width, and this stays open.
+the output slots by cycles and in a directed bench (the mask applier alone
+taking and sending one bin a cycle, where the block feeds it two bins in
+every six cycles, three cycles from acceptance to the port, at most five
+credits, no bin lost or sent twice over 2,400 resets in mid-traffic, and a
+bench that catches four or six credits), the 2:1 output select within
+228 ps, the SLVT share (at most 20.6% even if every added cell were SLVT),
+the abutted hop (about +350 ps at 833 ps from R07's check), and the
+refusal rule (no hang and no double answer in 21,000 trials, with 3 cycles
+of margin). It did not simulate a runt pulse on ``rst_n`` that might clear
+one of the compute domain's two reset synchronizers and not the other; the
+specification sets no minimum pulse width, and this stays open.
 
 For release 1.5 the review also worked, and found to close: the placed
 density of each channel and of the south band at the chosen outline

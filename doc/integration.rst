@@ -53,7 +53,8 @@ for the 1.2 GHz grade and serving both:
   noresp.
 - The south stream is sent from two output slots in turn, which keeps
   ``south_ready`` off all but four registers. The stream's protocol, rate
-  (one bin a cycle) and latency are unchanged.
+  (two bins in every six cycles with ``south_ready`` high) and latency are
+  unchanged.
 
 Compact derivative
 ------------------
@@ -380,6 +381,14 @@ clock at the top leaves out the block's insertion.
 
 ``ctrl_clk`` (5 ns) enters on the north edge at x 131.532 um and is
 asynchronous to ``clk``. The chip needs no relation between the two.
+The register port's timing around a compute reset (interface, section
+Requests that meet) holds at the grades' ``clk`` periods. There an access
+counts as waiting once the port has passed it to the compute side, and a
+waiting access is refused after 7 ``ctrl_clk`` cycles of the compute side
+down. At other clock ratios only "served or refused, never both" holds.
+With ``clk`` at 6 to 9 ns, a request that rose before the reset but was
+still held behind the previous access's handshake gets noresp at once, 3 to
+4 ``ctrl_clk`` cycles after the fall.
 
 Port timing
 -----------

@@ -110,7 +110,9 @@ Ports
      - out
      - 1
      - ctrl_clk
-     - interrupt, high while an enabled IRQ_STATUS bit is set
+     - interrupt, high while an enabled IRQ_STATUS bit is set. Follows a
+       change of IRQ_STATUS or of CTRL's enables after one clk cycle and
+       then two to three ctrl_clk cycles (11 to 16 ns)
    * - scan_en
      - in
      - 1
@@ -132,17 +134,23 @@ Streams
 -------
 
 The west input has no backpressure. A bin is present in every cycle in which
-``west_valid`` is high, and ``west_last`` marks bin 127 of a frame. Frames
-are normally 128 consecutive bins. East outputs repeat the three west inputs
+``west_valid`` is high, and ``west_last`` marks bin 127 of a frame.
+``west_valid`` may be low between the bins of a frame, and only cycles with
+``west_valid`` high carry bins. East outputs repeat the three west inputs
 exactly 3 cycles later, in every cycle, whatever the state of the engine or
 its reset.
 
 The south stream transfers a bin in each cycle in which ``south_valid`` and
 ``south_ready`` are both high. Once ``south_valid`` is high, it and
 ``south_data`` and ``south_last`` hold until the transfer. ``south_ready``
-may fall and rise in any cycle. A reset of the compute domain drops
-``south_valid`` at once, even mid-frame and with ``clk`` stopped, and the
-bins of that frame are not sent.
+may fall and rise in any cycle. With ``south_ready`` high, bins leave two in
+every six cycles (two cycles with ``south_valid`` high, then four low), so
+a frame takes 384 cycles and its last bin leaves 379 cycles after its
+first. The bins held during a stall, up to six, leave back to back once
+``south_ready`` rises, followed at once by the second bin of a pair that
+the stall split, and the pairs then resume. A reset of the compute domain
+drops ``south_valid`` at once, even mid-frame and with ``clk`` stopped, and
+the bins of that frame are not sent.
 
 Register port
 -------------
@@ -156,16 +164,45 @@ The port is a four-phase request/acknowledge slave on ``ctrl_clk``:
 #. The port drops ``reg_ack``. The next request may rise after that.
 
 ``reg_rdata`` is 0 outside a read's acknowledge. While ``ctrl_rst_n`` is low
-the port acknowledges nothing. A request that is high when the reset ends,
-even in its first cycle, is served once the port leaves reset. Accesses to
-the compute domain cross with a handshake of their own and take a few
-``ctrl_clk`` cycles more than accesses to the port's own registers.
+the port acknowledges nothing and passes nothing to the compute domain. A
+request that rises during a control reset is taken only once the port has
+left reset, and is then served once if it is still high.
+
+Accesses to the compute domain cross with a handshake of their own. The
+table gives the ``ctrl_clk`` rising edge at which ``reg_ack`` rises, at both
+grades' clocks and whatever the phase between them. Edge 1 is the first
+edge at which ``reg_req`` is high and the port is idle. The port is idle
+again from the second edge after ``reg_ack`` falls, or from the third after
+an access to the compute domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``reg_ack`` at edge
+   * - ID and PORT_STATUS
+     - 1
+   * - any other address, AUX and WEIGHT reads excepted
+     - 5
+   * - AUX and WEIGHT reads
+     - 6
+   * - any access to the compute domain while the port sees it down
+     - 1 (refused with noresp)
+   * - an access already passed to the compute side when ``rst_n`` falls,
+       and not served
+     - 10, counted from the fall (refused with noresp)
+
+An access to the compute domain while ``clk`` is stopped and ``rst_n`` is
+high waits until ``clk`` runs.
 
 Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
-RO registers ignore writes. W1C bits clear where a 1 is written.
+RO registers ignore writes. W1C bits clear where a 1 is written. Every
+address other than ID and PORT_STATUS, listed or not, is served by the
+compute domain, so such an access is refused with PORT_STATUS.noresp while
+the port sees that domain in reset (section Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +234,16 @@ RO registers ignore writes. W1C bits clear where a 1 is written.
    * - 0x0012
      - STATUS
      - RO
-     - 0 busy; 1 receiving; 2 coef_valid; 3 norm_zero; 4 hist_valid slot 0;
-       5 hist_valid slot 1; 6 gru1_valid; 7 gru2_valid; 8 armed
+     - 0 busy; 1 receiving: an accepted frame is arriving (not a dropped
+       one); 2 coef_valid; 3 norm_zero; 4 hist_valid slot 0; 5 hist_valid
+       slot 1; 6 gru1_valid; 7 gru2_valid; 8 armed: the input stage is
+       armed, from a bin with west_last until a long frame
    * - 0x0013
      - IRQ_STATUS
      - W1C
-     - 0 frame_done; 1 enroll_done; 2 error (an error counter counted)
+     - 0 frame_done: an operation frame is done (enrollment frames do not
+       set it); 1 enroll_done: ENROLL_FINISH is done; 2 error: set by every
+       error event, also one that finds its counter saturated
    * - 0x0014
      - FEAT_SHIFT
      - RW
@@ -243,8 +284,9 @@ RO registers ignore writes. W1C bits clear where a 1 is written.
    * - 0x001E
      - LAST_LATENCY
      - RO
-     - 19:0 cycles from the last frame's last input bin to its last south
-       transfer
+     - 19:0 of the last operation frame, ``clk`` cycles from the cycle in
+       which bin 127 is on the west pins to the cycle of the last south
+       transfer (saturates at 0xFFFFF)
    * - 0x0020 + n
      - LAYER_SHIFT n, n = 0 .. 19
      - RW
@@ -310,19 +352,27 @@ Requests that meet
 - A reset of the control domain during an access to the compute domain:
   the compute side completes its half of the handshake. A write may or may
   not take effect.
-- A reset of the compute domain during an access: the port answers with
-  read data 0 and sets PORT_STATUS.noresp once it has seen the compute
-  domain down for 7 ``ctrl_clk`` cycles. Once the compute domain leaves
-  reset it serves no request until it has seen the request low, so a stale
-  request is never performed.
+- A reset of the compute domain and an access to it: while the port sees
+  the compute domain down (PORT_STATUS.compute_up low) it refuses a new
+  access at once, with read data 0 and PORT_STATUS.noresp. It sees the fall
+  of ``rst_n`` two ``ctrl_clk`` edges later, and the domain up again about
+  five ``clk`` cycles after ``rst_n`` rises and two ``ctrl_clk`` edges more.
+  An access that the port has already passed to the compute side waits,
+  and unless the compute side serves it, it is refused with noresp at the
+  edge that the table in section Register port gives.
+- An access whose ``reg_req`` is high during a compute reset is refused with
+  noresp, or served normally after the reset when the compute side has left
+  reset before the access reaches it (``rst_n`` rising three ``clk`` cycles
+  or more before the port passes the access on, at the second ``ctrl_clk``
+  edge at which ``reg_req`` is high). It is never both. A register write is
+  performed exactly when noresp stays clear, and a read served without
+  noresp returns the register's value, even when the reset comes after the
+  compute side has answered it. A reset that follows a performed write
+  clears the register as any reset does.
+- A stale request, one that the port had passed on before a compute reset,
+  is never performed: after its reset the compute side serves no request
+  until it has seen the request low.
 - A reset of the compute domain during a WEIGHT write of part 7: the row
   may be committed to the SRAM even when the port answers with noresp, and
   the reset clears the staging register. Software writes the whole row
   again from part 0.
-- A reset of the compute domain that ends before the port has seen it (a
-  pulse shorter than its synchronizer's delay) and an access in the first
-  cycles after it: the access is either served normally or refused with
-  PORT_STATUS.noresp, never both. A write is performed exactly when
-  noresp stays clear, and a read served without noresp returns the
-  register's value, even when the reset comes after the compute side has
-  answered it.

@@ -18,8 +18,8 @@ testbench compares against.
 Data flow
 ---------
 
-A frame is 128 bins, one bin a cycle, each bin a 16-bit real part and a
-16-bit imaginary part. A frame arrives every 4 ms.
+A frame is 128 bins, at most one bin a cycle, each bin a 16-bit real part
+and a 16-bit imaginary part. A frame arrives every 4 ms.
 
 - The input stage registers every bin and forwards it to the east output
   register. The pass-through takes exactly 3 ``clk`` cycles.
@@ -252,7 +252,7 @@ embedding and the coefficients:
 .. code-block:: text
 
    ss = sum over i of sum[i]**2                 # exact, up to 70 bits
-   if enroll_frames == 0 or not sums_valid or ss == 0:
+   if not sums_valid or ss == 0:
      e[i] = 0 for all i; norm_zero = 1; coef_valid = 0; stop
    d0 = isqrt(ss)                               # floor of the square root
    k  = max(0, bit_length(d0) - 16)
@@ -264,8 +264,12 @@ embedding and the coefficients:
    S[c] = coef[c], T[c] = coef[16 + c]          # c = 0 .. 15
    norm_zero = 0; coef_valid = 1
 
-The embedding is the unit vector of the sums scaled to 128, saturated to
-INT8.
+The embedding is approximately the unit vector of the sums scaled to 128
+and saturated to INT8. Because ``d0`` is the floor of the root, a value can
+lie up to about ``128 / d0 + 1/2`` from ``128 sum[i] / sqrt(ss)``, so small
+sums fall far from that vector: two sums of 1 give 127 each, not 91, and a
+value can be off by 54 for ``d0`` of 1 and by 17 for ``d0`` of 6. From
+``d0`` of 128 on, each value is within one step of the rounded vector.
 
 Frames
 ------
@@ -294,7 +298,15 @@ An accepted frame is checked as it arrives:
   ERR_LONG counts and the input stage disarms until the next ``west_last``.
 
 A dropped frame is tracked the same way for its end, and counts only in
-ERR_DROP. A discarded or dropped frame changes no state but the counters.
+ERR_DROP. A discarded or dropped frame changes no state but the counters,
+except that a discarded frame leaves the bins it delivered, in whole pairs,
+in aux 0's raw-bin rows.
+
+The engine is idle from the cycle after the last south transfer of an
+operation frame, and the frame check sees a bin one cycle after it is on
+the west pins. Bin 0 on the west pins in the cycle of the previous frame's
+last south transfer is therefore accepted, and one a cycle earlier is
+dropped.
 
 Operation frame
 ~~~~~~~~~~~~~~~
@@ -332,17 +344,20 @@ Commands
 Commands are written to CMD and run only when the engine is idle. A command
 written while the engine is busy is refused and counts in ERR_BUSY.
 
-- ENROLL_START clears the 128 sums, ENROLL_FRAMES, both history slots' and
-  both GRU states' valid flags. The coefficients of the previous enrollment
-  stay valid and in use until the finish command replaces them.
-- ENROLL_FINISH computes the embedding and the coefficients as above, clears
-  the history and GRU valid flags, and sets IRQ_STATUS.enroll_done. With no
-  enrolled frames, or frames whose sums are all zero, it sets
-  STATUS.norm_zero, writes a zero embedding and leaves the coefficients
-  invalid, so that operation falls back to neutral mode. The sums in aux 1
-  have no reset. They count as valid (``sums_valid``) only once an
-  ENROLL_START since the last reset of the compute domain has cleared them,
-  so a finish without one takes this path whatever the sums hold.
+- ENROLL_START clears the 128 sums and sets ``sums_valid``, and clears
+  ENROLL_FRAMES and the valid flags of both history slots and both GRU
+  states. It is the only command that clears the sums. The coefficients of
+  the previous enrollment stay valid and in use until the finish command
+  replaces them.
+- ENROLL_FINISH computes the embedding and the coefficients from the sums
+  as above, leaves the sums as they are, clears the history and GRU valid
+  flags, and sets IRQ_STATUS.enroll_done. When the sums are all zero or not
+  valid, it sets STATUS.norm_zero, writes a zero embedding and leaves the
+  coefficients invalid, so that operation falls back to neutral mode. The
+  sums in aux 1 have no reset, and a reset of the compute domain clears
+  ``sums_valid``, so a finish with no ENROLL_START since the last compute
+  reset gives the zero embedding whatever the sums hold, even after
+  enrollment frames.
 - CLEAR_ERRORS zeroes the four error counters.
 
 The valid flags make the same frames always give the same masks and the
@@ -357,6 +372,36 @@ when ``south_ready`` stays high: 318,000 ``clk`` cycles of the 1.06 GHz
 block, 360,000 of the 1.2 GHz grade. The planned work is
 about 183,000 MAC steps a frame. With ``south_ready`` low the output waits,
 and a frame that arrives meanwhile is dropped.
+
+Enrollment and the commands run on a fixed schedule. The table gives the
+``clk`` cycles from the start point to the first cycle in which the engine
+is idle. A command starts in the cycle in which the compute side performs
+the CMD write. The operation frame's figure is in the integration notes
+(section Latency).
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - from
+     - cycles
+   * - enrollment frame
+     - bin 127 on the west pins
+     - 175,391
+   * - ENROLL_START
+     - the write
+     - 69
+   * - ENROLL_FINISH
+     - the write
+     - 7,309 + ``k`` for valid sums that are not all zero, so at most
+       7,328, and 21 without ``sums_valid``
+   * - ENROLL_START and ENROLL_FINISH together
+     - the write
+     - 4,506
+   * - CLEAR_ERRORS alone
+     - the write
+     - none: the engine stays idle, and the counters read 0 from the next
+       cycle
 
 Memories
 --------
@@ -405,54 +450,78 @@ streams and the pass-through.
 ``ctrl_clk`` (5 ns), asynchronous to it, runs the register port. Each domain
 has its own reset input, asserted low and asynchronously.
 
-Each reset input passes through a synchronizer whose output falls at once
-and rises two clock edges after the input rises. That output only forces the
-domain's outputs that must fall even with the clock stopped: ``south_valid``
-and the compute side's acknowledge and compute-up levels in the ``clk``
-domain, ``reg_ack`` and ``reg_irq`` in the ``ctrl_clk`` domain.
+Each reset input passes through a synchronizer whose output (the direct
+reset) falls at once and rises two clock edges after the input rises. The
+direct reset forces the outputs that must fall even with the clock stopped:
+``south_valid`` and the compute side's acknowledge and compute-up levels in
+the ``clk`` domain, ``reg_ack`` and ``reg_irq`` in the ``ctrl_clk`` domain.
 ``reg_rdata`` is gated by ``reg_ack``, so it falls to 0 with it. Two further
-plain flip-flops delay the output into the domain's synchronous reset, so
-that the asynchronous edge reaches no SRAM control register. Through
-``south_valid`` and the south handshake it does reach the mask applier's
-queue pointers and credit count, four of its clock-gate enables (the
-pipeline gate and the three queue entry gates) and the sequencer's phase and
-frame-done registers. The sign-off crossing check lists these, and whatever
-the edge disturbs there at assertion is cleared by the delayed reset two
-cycles later. The forced outputs stay low until that delayed reset ends. All
-other registers reset synchronously, by the third clock edge after the reset
-input falls, and every clock gate of registers is enabled while its domain
-is in reset. The SRAM gates (section Clock gating) open only in a cycle that
+plain flip-flops delay the direct reset into the domain's synchronous reset,
+so that the asynchronous edge reaches no SRAM control register. All other
+registers reset synchronously, by the third clock edge after the reset input
+falls, and every clock gate of registers is enabled while its domain is in
+reset. The SRAM gates (section Clock gating) open only in a cycle that
 selects their macro, since the macros have no reset.
+
+In the two edges before the synchronous reset acts, the direct reset also
+holds the logic that faces a port or the register crossing: the register
+port's access sequence and the capture of its held request, the compute
+side's start of a register access, and the input stage's taking of bins.
+From the first clock edge after a reset input falls, no port of that domain
+takes a transfer and nothing is passed across the crossing. Each of these
+registers takes either its reset or its own next value at the edge that the
+fall meets, and the SRAM addresses behind them have no reset, so no SRAM
+strobe meets a changed address. Through ``south_valid`` and the south
+handshake the direct reset also reaches the mask applier's queue pointers
+and credit count, four of its clock-gate enables (the pipeline gate and the
+three queue entry gates) and the sequencer's phase and frame-done
+registers. Whatever the edge disturbs there at assertion is cleared by the
+delayed reset two cycles later, and the sign-off crossing check lists the
+registers that the direct reset reaches in each configuration. The forced
+outputs stay low until the delayed reset ends.
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
 reset inputs act directly.
 
 Reset of the compute domain alone
   The engine stops, the frame in progress is lost and ``south_valid`` falls.
-  The configuration and status registers return to their reset values,
-  the coefficients, the history and the GRU states become invalid, and the
-  input stage disarms. The weight memories keep their contents, so weights
-  need not be loaded again. The pass-through registers have no reset and
-  keep forwarding whenever ``clk`` runs. Register accesses to the compute
-  domain while it is in reset are answered by the port with read data 0,
-  and set PORT_STATUS.noresp. A new access is answered at once. One that
-  is already waiting is answered once ``compute_up`` has been low at the
-  port for 7 ``ctrl_clk`` cycles, since a compute reset shorter than the
-  synchronizer's delay reaches the port only after the compute side has
-  left reset and may already serve the access. Such a low pulse lasts at
-  most about 6 ``ctrl_clk`` cycles at either grade's period, and the
-  compute side serves no request that was high when it left reset, so a
-  request that it will not serve sees ``compute_up`` low until the port
-  drops it. The 1.2 GHz grade's bench found the race (run T01), where
-  the clocks' ratio of exactly 6 brought its offsets into the window. The
-  race is not specific to that ratio: a directed bench that sweeps the
-  width and phase of a compute reset around a write found release 1.3's
-  port performing and refusing the same write in about 7% of trials at
-  943 ps as well, and none with the new port.
+  From the first ``clk`` edge after ``rst_n`` falls the compute side starts no
+  register access and takes no bin. An access that it had already started
+  makes its strobe. The configuration and status
+  registers return to their reset values, the coefficients, the history and
+  the GRU states become invalid, and the input stage disarms. The weight
+  memories keep their contents, so weights need not be loaded again. The
+  pass-through registers have no reset and keep forwarding whenever ``clk``
+  runs.
+
+  The register port refuses an access to the compute domain with read data
+  0 and PORT_STATUS.noresp while it sees ``compute_up`` low. A new access is
+  refused at once. An access counts as waiting once the port has passed it
+  to the compute side, and a waiting access is refused once ``compute_up``
+  has been low at the port for 7 ``ctrl_clk`` cycles, since a compute reset
+  shorter than the synchronizer's delay reaches the port only after the
+  compute side has left reset and may already serve the access. Such a low
+  pulse lasts at most about 6 ``ctrl_clk`` cycles at either grade's period,
+  and the compute side serves no request that was high when it left reset,
+  so a request that it will not serve sees ``compute_up`` low until the
+  port drops it. An access whose ``reg_req`` is high during a compute reset
+  is therefore refused with noresp, or, when the compute side has left its
+  reset before the access reaches it, served normally after the reset. It
+  is never both. The interface document gives the cycles (section Requests
+  that meet).
+
+  The 7-cycle rule rests on the grades' clock periods. At other clock
+  ratios only "served or refused, never both" holds. With ``clk`` at 6 to
+  9 ns, for example, a request that rose before the reset but was still
+  held behind the previous access's handshake gets noresp at once, 3 to 4
+  ``ctrl_clk`` cycles after the fall.
 
 Reset of the control domain alone
-  ``reg_ack`` and ``reg_irq`` fall, and the port is idle once the reset
-  ends. An access in flight is abandoned: a write may or may not have taken
-  effect, and software repeats it. The engine keeps running.
+  ``reg_ack`` and ``reg_irq`` fall, PORT_STATUS.noresp returns to 0, and from
+  the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls the port launches and
+  answers nothing. It is idle once the reset ends, and a request that is then
+  high is served once. An access in flight is abandoned: a
+  write may or may not have taken effect, and software repeats it. The
+  engine keeps running.
 
 Clock gating
 ------------
@@ -778,10 +847,12 @@ engine takes the next frame by a cycle, and it is judged on each routed
 layout with the south input class below.
 The late credit return holds each credit a cycle longer, so the mask
 applier has five credits and room for five bins (three queue entries and
-two slots), and keeps one bin a cycle. An accepted bin reaches the port in
-the same three cycles as before. The outputs now pass a 2:1 select behind
-the slots, which the 283 ps of the south outputs leave room for. The change
-serves both grades.
+two slots), and on its own it takes and sends one bin a cycle. The
+sequencer feeds it two bins for each aux 0 row that it reads, so the south
+stream runs at two bins in every six cycles (interface, section Streams).
+An accepted bin reaches the port in three cycles. The outputs now pass a
+2:1 select behind the slots, which the 283 ps of the south outputs leave
+room for. The change serves both grades.
 
 Threshold voltage and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
