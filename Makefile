@@ -367,7 +367,7 @@ ci:
 # OWN CHECKS
 # Clock insertion and skew on the extracted layout, the share of SLVT cells,
 # the four-state check of the RTL after reset, the register port against
-# compute resets, and the south stream of the mask applier.
+# compute and control resets, and the south stream of the mask applier.
 # Each check-NAME target judges the files already built and rebuilds nothing,
 # so that it also runs in a copy that holds only some of the built files. The
 # stamped NAME.pass targets bring their inputs up to date and then call it.
@@ -415,12 +415,29 @@ XCHECK_FILES = tb/$(XCHECK_TOP).sv $(RTL_FILES) $(CELL_MODELS)
 $(OWN)/xcheck.sha: FORCE
 	$(call stamp,$@,$(XCHECK_FILES) tools/tools.mk,$(SIMULATOR_VERSION))
 
+# Each reset start runs with a log of its own: the synchronizers bypassed
+# in test mode, and functional resets released compute domain first and
+# control domain first. xcheck.log holds their verdicts and ends with
+# XCHECK PASS only when every one passes.
 check-xcheck:
 	@mkdir -p $(OWN)
-	$(call simulate_four_state,$(XCHECK_TOP),$(XCHECK_FILES),$(OWN)/xcheck.log) || { tail -20 $(OWN)/xcheck.log; exit 1; }
-	@grep -qx 'XCHECK PASS' $(OWN)/xcheck.log || { tail -20 $(OWN)/xcheck.log; exit 1; }
-	@! grep -q 'XCHECK FAIL' $(OWN)/xcheck.log || { grep 'XCHECK FAIL' $(OWN)/xcheck.log; exit 1; }
-	@grep -x 'XCHECK PASS' $(OWN)/xcheck.log
+	@rm -f $(OWN)/xcheck.log
+	@status=0; \
+	for reset in test_mode compute_first control_first; do \
+	  log=$(OWN)/xcheck_$$reset.log; \
+	  echo "xcheck +reset=$$reset"; \
+	  if $(call simulate_four_state,$(XCHECK_TOP),$(XCHECK_FILES) +reset=$$reset,$$log) \
+	    && grep -qx 'XCHECK PASS' $$log && ! grep -q 'XCHECK FAIL' $$log; then \
+	    echo "+reset=$$reset XCHECK PASS" >> $(OWN)/xcheck.log; \
+	  else \
+	    grep 'XCHECK FAIL' $$log || tail -20 $$log; \
+	    echo "+reset=$$reset XCHECK FAIL" >> $(OWN)/xcheck.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status = 0 && echo 'XCHECK PASS' >> $(OWN)/xcheck.log; \
+	cat $(OWN)/xcheck.log; \
+	exit $$status
 
 $(OWN)/xcheck.pass: $(OWN)/xcheck.sha
 	@$(MAKE) --no-print-directory check-xcheck

@@ -419,6 +419,26 @@ module nyeri_tse_tb;
       @(negedge clk);
   endtask
 
+  // Wait until an item pushed now goes out in the given cycle. The driver
+  // takes one item a cycle, so the queue must be empty.
+  task automatic west_wait_cycle(input longint target);
+    if (west_queue.size() != 0 || cycle >= target - 1) begin
+      fail($sformatf("west cycle %0d cannot be met at cycle %0d with %0d items queued", target, cycle,
+                     west_queue.size()));
+      return;
+    end
+    do
+      @(clk_sample);
+    while (cycle < target - 1);
+  endtask
+
+  // Cycle of the last bin with west_last.
+  longint west_last_cycle = -1;
+
+  always @(clk_sample)
+    if (west_valid === 1'b1 && west_last === 1'b1)
+      west_last_cycle = cycle;
+
   // SOUTH MONITOR
   typedef struct {
     logic [31:0] data;
@@ -1280,9 +1300,54 @@ module nyeri_tse_tb;
     irq_settle = IRQ_SETTLE;
   endtask
 
+  // A write of FEAT_SHIFT = 9 whose request rises in a control reset:
+  // ctrl_rst_n falls the given time after a rising ctrl_clk edge, and
+  // reg_req rises before the next one. The request is held through the
+  // reset and served after it, or dropped after the given number of
+  // ctrl_clk cycles, before the reset ends.
+  task automatic request_in_control_reset(input real phase_ns, input real width_ns, input int drop_cycles);
+    real fall_ns;
+    irq_hold();
+    reg_lock = 1'b1;
+    @(posedge ctrl_clk);
+    #(phase_ns);
+    ctrl_rst_n = 1'b0;
+    fall_ns = $realtime;
+    #0.01;
+    if (reg_ack !== 1'b0 || reg_irq !== 1'b0)
+      fail("reg_ack or reg_irq did not fall with ctrl_rst_n");
+    #((4.8 - phase_ns) / 2.0);
+    reg_we = 1'b1;
+    reg_addr = ADDR_FEAT_SHIFT;
+    reg_wdata = 32'h9;
+    access_write = 1'b1;
+    reg_req = 1'b1;
+    if (drop_cycles > 0) begin
+      repeat (drop_cycles - 1)
+        @(negedge ctrl_clk);
+      reg_lower();
+    end
+    if ($realtime >= fall_ns + width_ns)
+      fail($sformatf("control reset of %0.1f ns ended before the request was %s", width_ns,
+                     (drop_cycles > 0) ? "dropped" : "raised"));
+    #(fall_ns + width_ns - $realtime);
+    ctrl_rst_n = 1'b1;
+    irq_settle = IRQ_SETTLE;
+    if (drop_cycles == 0) begin
+      wait_ack(1'b1);
+      reg_lower();
+      wait_ack(1'b0);
+    end
+    reg_lock = 1'b0;
+    irq_release();
+  endtask
+
   task automatic test_control_reset();
     logic [31:0] data;
     logic [31:0] values [2];
+    real         phases [6];
+    real         widths [6];
+    int          drops [6];
     watchdog_ns = 2.0e6;
     start_bench();
     load_zero_weights();
@@ -1350,6 +1415,23 @@ module nyeri_tse_tb;
     err_busy_model = count_up(err_busy_model);
     reg_expect(ADDR_COND_MASK, 32'h0, "COND_MASK write refused while busy");
 
+    // busy: a request rising in a control reset and held through it is
+    // served once, after the reset
+    phases = '{0.3, 1.1, 2.2, 3.4, 4.1, 0.9};
+    widths = '{12.0, 16.5, 23.9, 30.8, 39.6, 35.2};
+    foreach (phases[index]) begin
+      request_in_control_reset(phases[index], widths[index], 0);
+      err_busy_model = count_up(err_busy_model);
+      reg_read(ADDR_ERR_BUSY, data);
+      if (data !== err_busy_model)
+        fail($sformatf("FEAT_SHIFT write held through a control reset of %0.1f ns from %0.1f ns into the cycle: ERR_BUSY counts %0d, expected one refusal",
+                       widths[index], phases[index], int'(data) - (err_busy_model - 1)));
+      err_busy_model = data;
+      reg_expect(ADDR_FEAT_SHIFT, feat_model, "FEAT_SHIFT write held through a control reset while busy");
+      reg_expect(ADDR_PORT_STATUS, 32'h1, "PORT_STATUS after a request held through a control reset");
+    end
+    check_status(ST_BUSY, ST_BUSY, "frame in flight through the held requests");
+
     wait_south_done(DEADLINE_CYCLES);
     frames_done_model++;
     irq_hold();
@@ -1385,6 +1467,26 @@ module nyeri_tse_tb;
     reg_lock = 1'b0;
     cond_model = 32'h2a5a;
     reg_expect(ADDR_COND_MASK, cond_model, "COND_MASK written in the first cycle after the reset");
+
+    // idle: a request rising in a control reset and dropped before its end
+    // is never performed
+    reg_write(ADDR_FEAT_SHIFT, 32'h3);
+    feat_model = 32'h3;
+    phases = '{0.3, 2.2, 4.1, 1.1, 3.4, 0.9};
+    widths = '{18.7, 26.3, 33.9, 38.3, 22.3, 29.9};
+    drops = '{2, 3, 4, 3, 2, 4};
+    foreach (phases[index]) begin
+      request_in_control_reset(phases[index], widths[index], drops[index]);
+      wait_ctrl(6);
+      reg_read(ADDR_FEAT_SHIFT, data);
+      if (data !== feat_model) begin
+        fail($sformatf("FEAT_SHIFT %h after a write dropped %0d cycles into a control reset of %0.1f ns, expected %h",
+                       data, drops[index], widths[index], feat_model));
+        reg_write(ADDR_FEAT_SHIFT, feat_model);
+      end
+      reg_expect(ADDR_PORT_STATUS, 32'h1, "PORT_STATUS after a request dropped in a control reset");
+    end
+    check_counters("requests dropped in control resets");
 
     // second frame with control resets in the receive and the output
     reg_write(ADDR_IRQ_STATUS, IRQ_FRAME);
@@ -1968,11 +2070,288 @@ module nyeri_tse_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // ZERO NORM
-  task automatic test_zeronorm();
+  // ZERO NORM AND THE FINISH AFTER A FRAME
+  localparam int CTRL_PERIOD_PS = 5000;
+  localparam int TRAIN_CYCLES = 640;        // one-bin frames across the end of an enrollment frame
+  localparam int SEARCH_CYCLES = 64;        // west cycles searched for the one that performs an access
+  localparam int SEARCH_START = 4;          // first of them, after the request rises
+
+  logic [63:0] sums_reference [64];
+  logic [63:0] embed_reference [16];
+
+  function automatic int common_divisor(input int first, input int second);
+    int rest;
+    while (second != 0) begin
+      rest = first % second;
+      first = second;
+      second = rest;
+    end
+    return first;
+  endfunction
+
+  task automatic check_zero_embedding(input string what);
     logic [63:0] row;
+    logic [63:0] first;
+    int          rows;
+    rows = 0;
+    for (int index = 0; index < 16; index++) begin
+      read_aux_row(1, 128 + index, row);
+      if (row !== 64'h0 && rows == 0)
+        first = row;
+      rows += (row !== 64'h0);
+    end
+    if (rows != 0)
+      fail($sformatf("%s: %0d of 16 embedding rows not 0, the first %h", what, rows, first));
+  endtask
+
+  // Waits for the falling ctrl_clk edge at the given time.
+  task automatic wait_ctrl_edge(input real time_ns);
+    while ($realtime < time_ns - 0.001)
+      @(negedge ctrl_clk);
+    if ($realtime > time_ns + 0.001)
+      fail($sformatf("ctrl_clk edge at %0.3f ns already passed", time_ns));
+  endtask
+
+  // One-bin frames in every cycle of a window that ends at the estimate:
+  // those that arrive while the engine is busy are dropped, the others are
+  // taken and discarded as short. ERR_DROP then gives the first west cycle
+  // whose bin is taken, counted from the frame's last bin.
+  task automatic measure_frame_end(input longint estimate, output longint end_cycles);
+    logic [31:0] data;
+    longint      last;
+    longint      first;
+    int          dropped;
+    last = west_last_cycle;
+    first = last + estimate - TRAIN_CYCLES;
+    irq_hold();
+    west_wait_cycle(first);
+    for (int index = 0; index < TRAIN_CYCLES; index++)
+      west_push($urandom, 1'b1);
+    west_drain();
+    wait_idle();
+    reg_read(ADDR_ERR_DROP, data);
+    dropped = int'(data) - err_drop_model;
+    if (dropped <= 0 || dropped >= TRAIN_CYCLES)
+      fail($sformatf("%0d of %0d one-bin frames dropped, so the window misses the end of the frame", dropped,
+                     TRAIN_CYCLES));
+    err_drop_model += dropped;
+    err_short_model += TRAIN_CYCLES - dropped;
+    irq_event(IRQ_ERROR);
+    irq_release();
+    reg_expect(ADDR_ERR_SHORT, err_short_model, "one-bin frames after the enrollment frame");
+    end_cycles = first + dropped - last;
+    note($sformatf("enrollment frame: a bin is taken again %0d cycles after the last bin", end_cycles));
+  endtask
+
+  // A guarded write is refused when a frame is taken in the cycle that
+  // performs it, and a one-bin frame is taken at once while the engine is
+  // idle. Writes raised whole repeats of the clock pattern apart meet the
+  // compute side in the same phase, so one-bin frames in the cycles whose
+  // search offset has bit N set give bit N of the offset of the cycle that
+  // performs the write. A last write with a frame in that cycle alone must
+  // be refused. Each write stores the value FEAT_SHIFT already holds.
+  task automatic find_access_cycle(input int repeat_ctrl, input int repeat_cycles, output real request_ns,
+                                   output longint request_cycle, output longint access_cycle);
+    logic [31:0] data;
+    real         start_ns;
+    longint      start_cycle;
+    int          offset;
+    int          frames;
+    int          refused;
+    offset = 0;
+    irq_hold();
+    @(negedge ctrl_clk);
+    request_ns = $realtime;
+    for (int trial = 0; trial < 7; trial++) begin
+      start_ns = request_ns + trial * repeat_ctrl * CTRL_PERIOD_PS / 1000.0;
+      wait_ctrl_edge(start_ns);
+      reg_lock = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = ADDR_FEAT_SHIFT;
+      reg_wdata = feat_model;
+      access_write = 1'b1;
+      reg_req = 1'b1;
+      // The cycle count is read just after the edge, past a clk strobe that
+      // may fall on the same instant.
+      #0.02;
+      start_cycle = cycle;
+      if (trial == 0)
+        request_cycle = cycle;
+      else if (start_cycle != request_cycle + longint'(trial) * repeat_cycles)
+        fail($sformatf("clock pattern: cycle %0d at a repeat, expected %0d", start_cycle,
+                       request_cycle + longint'(trial) * repeat_cycles));
+      frames = 0;
+      west_wait_cycle(start_cycle + SEARCH_START);
+      for (int index = 0; index < SEARCH_CYCLES; index++) begin
+        if ((trial < 6) ? index[trial] : (index == offset)) begin
+          west_push($urandom, 1'b1);
+          frames++;
+        end else begin
+          west_gap(1);
+        end
+      end
+      wait_ack(1'b1);
+      reg_lower();
+      wait_ack(1'b0);
+      reg_lock = 1'b0;
+      west_drain();
+      reg_read(ADDR_ERR_BUSY, data);
+      refused = int'(data) - err_busy_model;
+      if (refused != 0 && refused != 1)
+        fail($sformatf("one write counted %0d times in ERR_BUSY", refused));
+      err_busy_model += refused;
+      err_short_model += frames;
+      if (trial < 6)
+        offset += refused << trial;
+      else if (refused != 1)
+        fail($sformatf("write not refused with a frame taken %0d cycles after the request, so no cycle of the search performs it",
+                       SEARCH_START + offset));
+    end
+    irq_event(IRQ_ERROR);
+    irq_release();
+    reg_expect(ADDR_ERR_SHORT, err_short_model, "one-bin frames of the search");
+    reg_expect(ADDR_FEAT_SHIFT, feat_model, "FEAT_SHIFT after the search");
+    access_cycle = request_cycle + SEARCH_START + offset;
+    note($sformatf("a write raised at %0.3f ns is performed in west cycle %0d, %0d after the request", request_ns,
+                   access_cycle, SEARCH_START + offset));
+  endtask
+
+  // An enrollment frame after ENROLL_START, placed so that the engine is
+  // idle again in the west cycle that performs a write raised a whole
+  // number of clock pattern repeats after the search.
+  task automatic place_frame_end(input longint end_cycles, input int repeat_cycles, input longint access_cycle,
+                                 output longint repeats, output longint idle_cycle);
+    send_command(CMD_START);
+    repeats = (cycle + 2000 + BINS + end_cycles - access_cycle) / repeat_cycles + 1;
+    idle_cycle = access_cycle + repeats * repeat_cycles;
+    west_wait_cycle(idle_cycle - end_cycles - (BINS - 1));
+    push_case_frame(1, TAG_NONE);
+    west_drain();
+    if (west_last_cycle != idle_cycle - end_cycles)
+      fail($sformatf("last bin in cycle %0d, expected %0d", west_last_cycle, idle_cycle - end_cycles));
+  endtask
+
+  // Reads how the one-bin frames since the models were last set fared.
+  task automatic read_single_frames(output int dropped, output int taken);
+    logic [31:0] data;
+    reg_read(ADDR_ERR_DROP, data);
+    dropped = int'(data) - err_drop_model;
+    reg_read(ADDR_ERR_SHORT, data);
+    taken = int'(data) - err_short_model;
+    err_drop_model += dropped;
+    err_short_model += taken;
+  endtask
+
+  // ENROLL_FINISH performed in the first idle cycle after an enrollment
+  // frame. A one-bin frame in the cycle before must be dropped, since the
+  // frame still runs, and one in the cycle after as well, since the finish
+  // runs by then. Either the finish runs on that frame's sums, or it is
+  // refused and repeated. A refusal is correct only in the first idle cycle
+  // itself, which a second run of the same frame then shows with one-bin
+  // frames in that cycle and the one before.
+  task automatic finish_at_frame_end(input longint end_cycles, input int repeat_ctrl, input int repeat_cycles,
+                                     input real request_ns, input longint request_cycle,
+                                     input longint access_cycle);
+    logic [31:0] data;
+    logic [63:0] row;
+    longint      repeats;
+    longint      idle_cycle;
+    int          refused;
+    int          dropped;
+    int          taken;
+    int          mismatches;
+    place_frame_end(end_cycles, repeat_cycles, access_cycle, repeats, idle_cycle);
+    irq_hold();
+    wait_ctrl_edge(request_ns + repeats * repeat_ctrl * CTRL_PERIOD_PS / 1000.0);
+    reg_lock = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_CMD;
+    reg_wdata = CMD_FINISH;
+    access_write = 1'b1;
+    reg_req = 1'b1;
+    #0.02;
+    if (cycle != request_cycle + repeats * repeat_cycles)
+      fail($sformatf("clock pattern: cycle %0d at the finish, expected %0d", cycle,
+                     request_cycle + repeats * repeat_cycles));
+    west_wait_cycle(idle_cycle - 1);
+    west_push($urandom, 1'b1);
+    west_gap(1);
+    west_push($urandom, 1'b1);
+    wait_ack(1'b1);
+    reg_lower();
+    wait_ack(1'b0);
+    reg_lock = 1'b0;
+    west_drain();
+    reg_read(ADDR_ERR_BUSY, data);
+    refused = int'(data) - err_busy_model;
+    err_busy_model += refused;
+    read_single_frames(dropped, taken);
+    irq_event(IRQ_ERROR);
+    if (refused == 0) begin
+      if (dropped != 2 || taken != 0)
+        fail($sformatf("finish not in the first idle cycle after the frame: %0d one-bin frames dropped around it, %0d taken",
+                       dropped, taken));
+      else
+        note("ENROLL_FINISH performed in the first idle cycle after the frame");
+      wait_idle();
+      irq_event(IRQ_ENROLL);
+      irq_release();
+    end else begin
+      if (refused != 1 || dropped != 1 || taken != 1)
+        fail($sformatf("refused finish: %0d refusals, %0d one-bin frames dropped around it, %0d taken", refused,
+                       dropped, taken));
+      irq_release();
+      note("ENROLL_FINISH refused at the end of the frame, and repeated");
+      send_command(CMD_FINISH);
+    end
+
+    enroll_frames_model = 1;
+    reg_expect(ADDR_ENROLL_FRAMES, enroll_frames_model, "ENROLL_FRAMES after a finish at the frame end");
+    check_status(ST_COEF, ST_BUSY | ST_COEF | ST_NORM_ZERO, "finish at the frame end");
+    mismatches = 0;
+    for (int index = 0; index < 16; index++) begin
+      read_aux_row(1, 128 + index, row);
+      mismatches += (row !== embed_reference[index]);
+    end
+    if (mismatches != 0)
+      fail($sformatf("finish at the frame end: %0d of 16 embedding rows differ from the same frame's finished later",
+                     mismatches));
+    mismatches = 0;
+    for (int index = 0; index < 64; index++) begin
+      read_aux_row(1, 160 + index, row);
+      mismatches += (row !== sums_reference[index]);
+    end
+    if (mismatches != 0)
+      fail($sformatf("finish at the frame end: %0d of 64 rows of sums differ from the frame's", mismatches));
+
+    if (refused != 0) begin
+      place_frame_end(end_cycles, repeat_cycles, access_cycle, repeats, idle_cycle);
+      irq_hold();
+      west_wait_cycle(idle_cycle - 1);
+      west_push($urandom, 1'b1);
+      west_push($urandom, 1'b1);
+      west_drain();
+      wait_idle();
+      enroll_frames_model = 1;
+      read_single_frames(dropped, taken);
+      irq_event(IRQ_ERROR);
+      irq_release();
+      if (dropped != 1 || taken != 1)
+        fail($sformatf("finish refused before the first idle cycle: of one-bin frames in that cycle and the one before %0d dropped, %0d taken",
+                       dropped, taken));
+    end
+  endtask
+
+  task automatic test_zeronorm();
     logic [63:0] sums_or;
-    bit          sums_nonzero;
+    longint      estimate;
+    longint      end_cycles;
+    int          period_ps;
+    int          repeat_ctrl;
+    int          repeat_cycles;
+    real         request_ns;
+    longint      request_cycle;
+    longint      access_cycle;
     watchdog_ns = 3.0e6;
     load_case("zeronorm");
     start_bench();
@@ -1984,28 +2363,55 @@ module nyeri_tse_tb;
     // start and finish in one write: no frames, zero embedding
     send_command(CMD_START | CMD_FINISH);
     check_status(ST_NORM_ZERO, ST_COEF | ST_NORM_ZERO, "START and FINISH together");
-    for (int index = 0; index < 16; index++) begin
-      read_aux_row(1, 128 + index, row);
-      if (row !== 64'h0)
-        fail($sformatf("embedding row %0d %h without frames", index, row));
-    end
+    check_zero_embedding("START and FINISH together");
+    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL);
+
+    // after a compute reset the sums count only once ENROLL_START has
+    // cleared them, so a finish without one gives the zero embedding
+    compute_reset(20);
+    write_config();
+    write_ctrl(MODE_ENROLL | IRQ_ENROLL_EN | IRQ_ERROR_EN);
+    arm();
+    send_command(CMD_FINISH);
+    check_status(ST_NORM_ZERO, ST_COEF | ST_NORM_ZERO, "finish without ENROLL_START after a reset");
+    check_zero_embedding("finish without ENROLL_START after a reset");
+    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL);
+    run_enrollment_frame(1);
+    estimate = cycle - west_last_cycle;
+    send_command(CMD_FINISH);
+    check_status(ST_NORM_ZERO, ST_COEF | ST_NORM_ZERO, "frame and finish without ENROLL_START after a reset");
+    check_zero_embedding("frame and finish without ENROLL_START after a reset");
     reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL);
 
     // one enrollment with a non-zero frame gives valid coefficients
     send_command(CMD_START);
-    run_enrollment_frame(1);
+    push_case_frame(1, TAG_NONE);
+    west_drain();
+    measure_frame_end(estimate, end_cycles);
+    enroll_frames_model = 1;
+    reg_expect(ADDR_ENROLL_FRAMES, enroll_frames_model, "ENROLL_FRAMES");
     sums_or = '0;
     for (int index = 0; index < 64; index++) begin
-      read_aux_row(1, 160 + index, row);
-      sums_or |= row;
+      read_aux_row(1, 160 + index, sums_reference[index]);
+      sums_or |= sums_reference[index];
     end
-    sums_nonzero = (sums_or != 0);
+    if (sums_or == 0)
+      fail("frame 1 gives all-zero sums");
     send_command(CMD_FINISH);
-    if (sums_nonzero)
-      check_status(ST_COEF, ST_COEF | ST_NORM_ZERO, "enrollment with a non-zero frame");
-    else
-      check_status(ST_NORM_ZERO, ST_COEF | ST_NORM_ZERO, "enrollment with zero sums");
-    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL);
+    check_status(ST_COEF, ST_COEF | ST_NORM_ZERO, "enrollment with a non-zero frame");
+    for (int index = 0; index < 16; index++)
+      read_aux_row(1, 128 + index, embed_reference[index]);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL | IRQ_ERROR);
+
+    // the same enrollment with the finish in the first idle cycle
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    repeat_ctrl = period_ps / common_divisor(period_ps, CTRL_PERIOD_PS);
+    repeat_cycles = CTRL_PERIOD_PS / common_divisor(period_ps, CTRL_PERIOD_PS);
+    find_access_cycle(repeat_ctrl, repeat_cycles, request_ns, request_cycle, access_cycle);
+    finish_at_frame_end(end_cycles, repeat_ctrl, repeat_cycles, request_ns, request_cycle, access_cycle);
+    check_counters("finish at the frame end");
+    reg_write(ADDR_IRQ_STATUS, IRQ_ENROLL | IRQ_ERROR);
+    send_command(CMD_CLEAR);
 
     // a short frame, then all three commands in one write
     irq_hold();

@@ -33,8 +33,9 @@ module nyeri_tse_xcheck_tb;
   logic        reg_irq;
   logic [7:0]  scan_out;
 
-  int errors = 0;
-  bit skip_reset;
+  int    errors = 0;
+  bit    skip_reset;
+  string reset_start = "test_mode";
 
   nyeri_tse dut (
     .clk, .rst_n,
@@ -98,18 +99,40 @@ module nyeri_tse_xcheck_tb;
   initial begin
     logic [31:0] value;
     skip_reset = $test$plusargs("skip_reset");
+    void'($value$plusargs("reset=%s", reset_start));
 
     // Both domains in reset with every input known and no traffic, so that
     // every functional clock-gate enable is low while the resets act.
-    // Test mode passes the port resets straight through for the first edges,
-    // while the synchronizer stages are still unknown. An unknown synchronous
-    // reset would take the else branch of a reset test, where the direct
-    // reset can clear a register that the synchronous reset misses.
+    // +reset=test_mode bypasses the synchronizers for the first edges. The
+    // functional starts keep test_mode low throughout, so that the
+    // synchronizers alone, whose delay stages stay unknown for the first two
+    // edges of the reset, bring every register out of its unknown start.
+    // They release one domain four ctrl_clk cycles before the other.
     if (!skip_reset) begin
-      test_mode = 1'b1;
-      repeat (4) @(posedge ctrl_clk);
-      test_mode = 1'b0;
-      repeat (8) @(posedge ctrl_clk);
+      case (reset_start)
+        "test_mode": begin
+          test_mode = 1'b1;
+          repeat (4) @(posedge ctrl_clk);
+          test_mode = 1'b0;
+          repeat (8) @(posedge ctrl_clk);
+        end
+        "compute_first": begin
+          repeat (12) @(posedge ctrl_clk);
+          rst_n = 1'b1;
+          repeat (4) @(posedge ctrl_clk);
+          expect_known("compute domain released first");
+        end
+        "control_first": begin
+          repeat (12) @(posedge ctrl_clk);
+          ctrl_rst_n = 1'b1;
+          repeat (4) @(posedge ctrl_clk);
+          expect_known("control domain released first");
+        end
+        default: begin
+          $display("XCHECK FAIL unknown reset start %s", reset_start);
+          errors++;
+        end
+      endcase
     end
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
