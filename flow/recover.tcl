@@ -112,7 +112,8 @@ proc slew_ceiling_cells {changed} {
   return $cells
 }
 
-# Cells on the nets of pins over their slew limit, drivers and loads.
+# Cells on the nets of pins over their slew limit, drivers and loads, and
+# the drivers one stage up.
 proc slew_cells {} {
   set block [ord::get_db_block]
   set text [with_output_to_variable report {report_check_types -max_slew -violators}]
@@ -125,9 +126,60 @@ proc slew_cells {} {
     set net [[$inst findITerm $pin] getNet]
     foreach iterm [$net getITerms] {
       dict set cells [[$iterm getInst] getName] 1
+      # The driver's own input slew comes from the cells one stage up.
+      if {![$iterm isOutputSignal]} { continue }
+      foreach input [[$iterm getInst] getITerms] {
+        set input_net [$input getNet]
+        if {![$input isInputSignal] || $input_net eq "NULL"} { continue }
+        foreach upstream [$input_net getITerms] {
+          if {[$upstream isOutputSignal]} { dict set cells [[$upstream getInst] getName] 1 }
+        }
+      }
     }
   }
   return [dict keys $cells]
+}
+
+# Drivers of the nets with a pin over its slew limit.
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  set text [with_output_to_variable report {report_check_types -max_slew -violators}]
+  if {[info exists report]} { set text $report }
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no cell $name in the slew report" }
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] 1 }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# The next larger cell of the same family and flavour, or NULL. A register
+# keeps its size, since its clock pin hangs on the clock tree.
+proc stronger_master {inst} {
+  set db [ord::get_db]
+  set current [$inst getMaster]
+  if {[$current isSequential]} { return NULL }
+  set current_name [$current getName]
+  set area [expr {[$current getWidth] * [$current getHeight]}]
+  set best NULL
+  set best_area 0
+  foreach cell [sta::find_equiv_cells [get_lib_cells */$current_name]] {
+    set cell_name [get_name $cell]
+    if {[get_property $cell dont_use]} { continue }
+    if {[flavour_of $cell_name] ne [flavour_of $current_name] || [family_of $cell_name] ne [family_of $current_name]} { continue }
+    set master [$db findMaster $cell_name]
+    if {$master eq "NULL"} { continue }
+    set cell_area [expr {[$master getWidth] * [$master getHeight]}]
+    if {$cell_area > $area && ($best eq "NULL" || $cell_area < $best_area)} {
+      set best $master
+      set best_area $cell_area
+    }
+  }
+  return $best
 }
 
 proc flavour_of {master} {
@@ -349,6 +401,56 @@ proc relax_paths {paths swapped_var floor reason} {
   return $steps_taken
 }
 
+# A path whose own cells are all back can still be slowed by swapped cells
+# next to it: the loads on its nets and on the clock leaves of its two
+# registers, since a flavour changes a pin's capacitance, and the drivers of
+# its cells' other inputs, since the timer carries the worst input slew to
+# a cell's output. Those cells take back the cell they had, until the
+# endpoint is back above the guard band.
+proc relax_loads {paths swapped_var floor reason} {
+  upvar $swapped_var swapped
+  set steps_taken 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set slack [endpoint_slack $pin]
+    if {$slack >= $floor} { continue }
+    set detail [format "next to the path to %s at %.1f ps" [get_full_name $pin] $slack]
+
+    # Drivers of the other inputs, then loads of the path's nets and leaves.
+    set nets {}
+    set neighbours {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      lappend nets {*}[get_nets -quiet -of_objects $point_pin]
+      set cell [get_cells -quiet -of_objects $point_pin]
+      if {$cell eq ""} { continue }
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        lappend neighbours {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+      }
+    }
+    foreach end [list [get_property $path startpoint] $pin] {
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell eq ""} { continue }
+      lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/CLK]]
+    }
+    foreach net $nets {
+      lappend neighbours {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+
+    foreach neighbour $neighbours {
+      set cell [get_cells -quiet -of_objects $neighbour]
+      if {$cell eq ""} { continue }
+      set name [get_full_name $cell]
+      if {![dict exists $swapped $name]} { continue }
+      put_back [[ord::get_db_block] findInst $name] [dict get $swapped $name] $reason $detail
+      dict unset swapped $name
+      incr steps_taken
+      if {[endpoint_slack $pin] >= $floor} { break }
+    }
+  }
+  return $steps_taken
+}
+
 # The guard bands hold at sign-off, whose timer reads up to the allowances
 # below this one's, so the stage keeps its floors that much higher.
 set setup_guard [expr {$recover_setup_guard + $recover_setup_allowance}]
@@ -485,11 +587,18 @@ if {$phase eq "swap"} {
     [dict size $swapped] $tried [standard_leakage]]
 
   # A swap also changes the load on its driver's other branches, which the
-  # cell's own pins do not show, so whole paths are checked.
-  for {set round 0} {$round < 5} {incr round} {
+  # cell's own pins do not show, so whole paths are checked, round after
+  # round until every path keeps the guard band or no step back is left.
+  for {set round 0} {$round < 50} {incr round} {
     set paths [failing_paths setup $setup_guard]
     if {[llength $paths] == 0} { break }
     set steps [relax_paths $paths swapped $setup_guard "stepped back, setup path under the floor"]
+    if {$steps == 0} {
+      set steps [relax_loads $paths swapped $setup_guard "put back, load on a setup path under the floor"]
+      puts "RECOVER flavour round $round: [llength $paths] endpoints below the guard band, $steps loads put back"
+      if {$steps == 0} { break }
+      continue
+    }
     puts "RECOVER flavour round $round: [llength $paths] endpoints below the guard band, $steps steps back"
   }
 
@@ -556,6 +665,16 @@ if {$phase eq "swap"} {
     set paths [failing_paths setup $setup_guard]
     if {[llength $paths] == 0} { break }
     set reverted [revert_on_paths $paths "put back, setup path under the floor after downsizing" swapped resized]
+    # A path with no downsized cell left steps back in flavour instead.
+    if {$reverted == 0} {
+      set steps [relax_paths $paths swapped $setup_guard "stepped back, setup path under the floor after downsizing"]
+      if {$steps == 0} {
+        set steps [relax_loads $paths swapped $setup_guard "put back, load on a setup path under the floor after downsizing"]
+      }
+      puts "RECOVER size round $round: [llength $paths] endpoints below the guard band, $steps flavour steps back"
+      if {$steps == 0} { break }
+      continue
+    }
     puts "RECOVER size round $round: [llength $paths] endpoints below the guard band, $reverted cells put back"
   }
   lassign [worst_slacks] setup hold
@@ -601,7 +720,7 @@ if {$phase eq "route"} {
 
   set moved [dict keys $resized]
   set routed_once 0
-  for {set round 0} {$round < 5} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     if {[llength $moved] > 0 || !$routed_once} {
       remove_fillers
       global_route -start_incremental
@@ -711,6 +830,20 @@ if {$phase eq "route"} {
       }
     }
     puts "RECOVER round $round: [llength $moved] cells back to their old size, $reverted flavour steps back"
+
+    # A slew miss that no changed cell explains, on a wire that stood at
+    # the limit before the recovery, gets the next stronger driver of its
+    # family and flavour, legalized and routed like a resized cell.
+    if {[llength $moved] == 0 && $reverted == 0 && [sta::max_slew_violation_count] > 0} {
+      sta::make_equiv_cells [get_libs *]
+      foreach name [slew_drivers] {
+        set stronger [stronger_master [$block findInst $name]]
+        if {$stronger eq "NULL"} { continue }
+        [$block findInst $name] swapMaster $stronger
+        lappend moved $name
+      }
+      puts "RECOVER round $round: [llength $moved] drivers of slew misses made stronger"
+    }
     if {[llength $moved] == 0 && $reverted == 0} { break }
   }
 

@@ -171,6 +171,17 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 timing_figures ROUTE "global route after repair"
 
+# The reroute around the hold buffers can detour a path that the setup
+# repair had just met, so setup is repaired once more on the new routes.
+if {[lindex [worst_slacks] 0] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  timing_figures ROUTE "global route after a second setup repair"
+}
+
 # Detailed routing takes most of the run, so it starts only from a global
 # route that timing nearly meets.
 set setup_floor -20.0                      ;# ps at the slow corner
