@@ -57,9 +57,14 @@ reason = "the compute domain's direct reset drops the acknowledge and compute-up
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["ctrl_rst_n"]
-to = ["u_regport.ack_q", "u_regport.irq_q"]
-reason = "the control domain's direct reset drops reg_ack and reg_irq with ctrl_clk stopped; its release is synchronous to ctrl_clk"
+from = ["rst_n"]
+to = ["u_sequencer.phase", "u_sequencer.frame_done", "u_csr.seen_low", "u_csr.ack_q", "u_csr.state", "u_csr.latency_count",
+      "u_stream_in.taking", "u_stream_in.aux_we", "u_stream_in.feature_valid", "u_stream_in.ready_pipe", "u_stream_in.error_short", "u_stream_in.error_long",
+      "u_mask_applier.bin_valid", "u_mask_applier.credit_used", "u_mask_applier.in_ready", "u_mask_applier.pop_q",
+      "u_mask_applier.product_valid", "u_mask_applier.queue_count", "u_mask_applier.queue_read", "u_mask_applier.queue_write",
+      "u_mask_applier.g_slot[0].valid", "u_mask_applier.g_slot[1].valid", "u_mask_applier.g_slot[0].data", "u_mask_applier.g_slot[1].data",
+      "u_mask_applier.read_slot", "u_mask_applier.write_slot", "u_mask_applier.u_pipe_gate.u_cell*.ENA", "u_mask_applier.g_queue*.u_entry_gate.u_cell*.ENA"]
+reason = "the direct reset is asserted at once and released on clk through its synchronizer; it drops south_valid, the compute side's acknowledge and compute-up level and the frame state with clk stopped, and so reaches the south handshake's state and the output slots; from the first edge after the fall it also stops the compute side's start of an access and the input stage's taking of bins, with what follows a taken bin (its writes, the frame check and the latency count); each of these registers takes its reset or its own next value at the edge that the fall meets, the delayed synchronous reset clears them two cycles later, and the release is synchronous to clk"
 
 [[crossing]]
 scheme = "synchroniser"

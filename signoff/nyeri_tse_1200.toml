@@ -15,20 +15,17 @@ vars = { CLK_PERIOD_PS = "833" }
 name = "shift"
 sdc = ["constraints/nyeri_tse_shift.sdc"]
 
-# DIRECT COMPUTE RESET
-# Which registers the direct reset reaches depends on how synthesis merged
-# its terms with the synchronous reset, so each configuration lists its own.
+# DIRECT CONTROL RESET
+# The crossings check finds the direct control reset's paths into the
+# register port on this configuration's netlist only, although each
+# configuration's port takes the direct reset alike.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["rst_n"]
-to = ["u_sequencer.phase", "u_sequencer.frame_done", "u_csr.seen_low",
-      "u_mask_applier.bin_valid", "u_mask_applier.credit_used", "u_mask_applier.in_ready", "u_mask_applier.pop_q",
-      "u_mask_applier.product_valid", "u_mask_applier.queue_count", "u_mask_applier.queue_read", "u_mask_applier.queue_write",
-      "u_mask_applier.g_slot[0].valid", "u_mask_applier.g_slot[1].valid", "u_mask_applier.g_slot[0].data", "u_mask_applier.g_slot[1].data",
-      "u_mask_applier.read_slot", "u_mask_applier.write_slot", "u_mask_applier.u_pipe_gate.u_cell*.ENA",
-      "u_mask_applier.g_queue*.u_entry_gate.u_cell*.ENA"]
-reason = "the direct reset is asserted at once and released on clk through its synchronizer; it drops south_valid, its compute-up level and the frame state with clk stopped, and so reaches the south handshake's state and the output slots; the synchronous reset takes the direct reset too, so whatever the assertion disturbs in the edge it falls in is cleared at the next edge, and the release is synchronous to clk"
+from = ["ctrl_rst_n"]
+to = ["u_regport.ack_q", "u_regport.irq_q", "u_regport.state", "u_regport.cross_req", "u_regport.noresp", "u_regport.down_count",
+      "u_regport.rdata_q", "u_regport.cross_we", "u_regport.cross_addr", "u_regport.cross_wdata"]
+reason = "the control domain's direct reset drops reg_ack and reg_irq with ctrl_clk stopped, and from the first ctrl_clk edge after the fall it holds the port's access sequence idle and stops the capture of the held request; each of these registers takes its reset or its own next value at the edge that the fall meets, the delayed synchronous reset clears them two cycles later, and the release is synchronous to ctrl_clk"
 
 # FAULTS
 # Each own check against a fault planted in the built files or the RTL. The

@@ -14,16 +14,6 @@ sdc = ["constraints/nyeri_tse_func.sdc"]
 name = "shift"
 sdc = ["constraints/nyeri_tse_shift.sdc"]
 
-# DIRECT COMPUTE RESET
-# Which registers the direct reset reaches depends on how synthesis merged
-# its terms with the synchronous reset, so each configuration lists its own.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_sequencer.phase", "u_sequencer.frame_done", "u_csr.seen_low", "u_csr.ack_q"]
-reason = "the direct reset is asserted at once and released on clk through its synchronizer; it drops the compute side's acknowledge, its compute-up level and the frame state with clk stopped; the synchronous reset takes the direct reset too, so whatever the assertion disturbs in the edge it falls in is cleared at the next edge, and the release is synchronous to clk"
-
 # FAULTS
 # Each own check against a fault planted in the built files or the RTL. The
 # commands judge the files in place and rebuild nothing.
