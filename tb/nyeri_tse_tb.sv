@@ -1184,6 +1184,68 @@ module nyeri_tse_tb;
 
   // ---------------------------------------------------------------------
   // COMPUTE DOMAIN RESET IN TRAFFIC
+  // Raw-bin rows of aux 0 as the bench expects them, and the frame of each.
+  logic [63:0] raw_rows [64];
+  string       raw_source [64];
+
+  // A long frame delivers bins 0 to 127, so it writes every row.
+  task automatic fill_raw_rows();
+    logic [31:0] frame [BINS];
+    foreach (frame[bin])
+      frame[bin] = $urandom;
+    write_ctrl(MODE_OPERATE);
+    arm();
+    for (int bin = 0; bin <= BINS; bin++)
+      west_push((bin < BINS) ? frame[bin] : $urandom, bin == BINS);
+    west_drain();
+    err_long_model++;
+    irq_event(IRQ_ERROR);
+    for (int index = 0; index < 64; index++) begin
+      raw_rows[index] = {frame[2 * index + 1], frame[2 * index]};
+      raw_source[index] = "the long frame";
+    end
+  endtask
+
+  // rst_n falls phase_ns after the clk edge that samples bin fall_bin. The
+  // input stage decides on a bin at the edge after sampling it, and the
+  // direct reset blocks that decision from the first edge after the fall.
+  // Bins 0 to fall_bin - 1 are taken and the rest are not, so row r is
+  // written when 2r + 1 < fall_bin and keeps its contents otherwise.
+  task automatic cut_frame(input int fall_bin, input real phase_ns);
+    logic [31:0] frame [BINS];
+    longint      start;
+    foreach (frame[bin])
+      frame[bin] = raw_rows[bin / 2][32 * (bin % 2) +: 32] ^ ($urandom | 32'h1);
+    write_ctrl(MODE_OPERATE);
+    arm();
+    west_wait_cycle(cycle + 4);
+    start = cycle + 1;
+    for (int bin = 0; bin < BINS && bin < fall_bin + 8; bin++)
+      west_push(frame[bin], 1'b0);
+    while (cycle < start + longint'(fall_bin))
+      @(clk_sample);
+    #(0.05 + phase_ns);
+    compute_reset_assert();
+    west_drain();
+    wait_cycles(4);
+    compute_reset_release();
+    wait_compute_up();
+    for (int index = 0; 2 * index + 1 < fall_bin; index++) begin
+      raw_rows[index] = {frame[2 * index + 1], frame[2 * index]};
+      raw_source[index] = $sformatf("the frame cut %0.2f ns after bin %0d", phase_ns, fall_bin);
+    end
+  endtask
+
+  task automatic check_raw_rows();
+    logic [63:0] row;
+    for (int index = 0; index < 64; index++) begin
+      read_aux_row(0, index, row);
+      if (row !== raw_rows[index])
+        fail($sformatf("aux 0 row %0d reads %h, expected %h from %s", index, row, raw_rows[index],
+                       raw_source[index]));
+    end
+  endtask
+
   task automatic test_compute_reset();
     logic [31:0] data;
     logic [31:0] feat;
@@ -1274,6 +1336,17 @@ module nyeri_tse_tb;
     compute_reset_release();
     wait_compute_up();
     wait_cycles(3000);
+
+    // no bin taken from the edge before the fall
+    // Each cut ends lower than the one before, so one read of the rows
+    // checks both sides of every cut.
+    fill_raw_rows();
+    cut_frame(126, period_ns - 0.15);
+    cut_frame(101, 0.05);
+    cut_frame(64, 0.3);
+    cut_frame(37, period_ns - 0.15);
+    cut_frame(1, 0.05);
+    check_raw_rows();
 
     // operation from zero state after the resets
     write_config();
