@@ -18,6 +18,13 @@ three corrections at the register port and the south stream (section
 Picking a grade), and release 1.3's outline, pins, port budgets and
 abstract, so either goes where 1.3 stood; the clock insertion, the port
 timing and the power differ by grade.
+
+Release 1.6 (runs R09, F02 and D02) has release 1.5's outlines, pins, port
+budgets and constraints, with the function that the interface now states
+at the register port and in enrollment. Its three layouts are new and
+were signed off against the same bars; their main figures are in the
+README's table and the run record of R09. The figures below that name
+R08, F01 or D01 were not measured again on release 1.6.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
