@@ -280,3 +280,53 @@ named in their record.
      - 0
      - 35,213 die
      - ``d01_compact.rst``
+   * - F02 (first)
+     - release 1.6 RTL, 1.2 GHz grade, flow of release 1.5
+     - global route: setup -34.2 after the hold buffers' reroute; stopped
+     - -34.2 (global routes)
+     - -39.6
+     - +10.1 (FF)
+     - 0 after reroute
+     - -
+     - 45,389 die
+     - ``r09_release_1_6.rst``
+   * - F02 (second)
+     - release 1.6 RTL, 1.2 GHz grade, second setup repair on global routes
+     - leakage recovery stopped at -1.0, then -1.7 (sums adder)
+     - -1.7 (SS)
+     - -
+     - -
+     - 0
+     - 0
+     - 45,389 die
+     - ``r09_release_1_6.rst``
+   * - R09
+     - release 1.6, 1.06 GHz block, commit d30e458
+     - GDS, whole sign-off under the release bars (clean clone)
+     - +11.1 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r09_release_1_6.rst``
+   * - F02
+     - release 1.6, 1.2 GHz grade, commit d30e458 (flavour and load steps, stronger slew driver)
+     - GDS, whole sign-off under the release bars (clean clone)
+     - +11.0 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 45,389 die
+     - ``r09_release_1_6.rst``
+   * - D02
+     - release 1.6, compact derivative, commit d30e458
+     - GDS, whole sign-off under the release bars (clean clone)
+     - +11.0 (SS)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 35,213 die
+     - ``r09_release_1_6.rst``
