@@ -182,18 +182,23 @@ an access to the compute domain.
      - ``reg_ack`` at edge
    * - ID and PORT_STATUS
      - 1
-   * - any other address, AUX and WEIGHT reads excepted
+   * - any other access, and AUX and WEIGHT reads refused while the engine
+       is busy
      - 5
-   * - AUX and WEIGHT reads
-     - 6
+   * - AUX and WEIGHT reads that are served
+     - 6 (an AUX read at 833 ps: 5 or 6)
    * - any access to the compute domain while the port sees it down
      - 1 (refused with noresp)
    * - an access already passed to the compute side when ``rst_n`` falls,
        and not served
      - 10, counted from the fall (refused with noresp)
 
-An access to the compute domain while ``clk`` is stopped and ``rst_n`` is
-high waits until ``clk`` runs.
+A served AUX read keeps the compute side six ``clk`` cycles from taking
+the request to answering it. At 833 ps that is 2 ps short of a ``ctrl_clk``
+period, so when the first ``clk`` edge after the port passes the access on
+comes less than 2 ps after that ``ctrl_clk`` edge, the answer is seen one
+``ctrl_clk`` edge early. An access to the compute domain while ``clk`` is
+stopped and ``rst_n`` is high waits until ``clk`` runs.
 
 Register map
 ------------
@@ -359,16 +364,22 @@ Requests that meet
   five ``clk`` cycles after ``rst_n`` rises and two ``ctrl_clk`` edges more.
   An access that the port has already passed to the compute side waits,
   and unless the compute side serves it, it is refused with noresp at the
-  edge that the table in section Register port gives.
-- An access whose ``reg_req`` is high during a compute reset is refused with
-  noresp, or served normally after the reset when the compute side has left
-  reset before the access reaches it (``rst_n`` rising three ``clk`` cycles
-  or more before the port passes the access on, at the second ``ctrl_clk``
-  edge at which ``reg_req`` is high). It is never both. A register write is
-  performed exactly when noresp stays clear, and a read served without
-  noresp returns the register's value, even when the reset comes after the
-  compute side has answered it. A reset that follows a performed write
-  clears the register as any reset does.
+  edge that the table in section Register port gives. Such a write may
+  already have been performed when ``rst_n`` falls, and the reset then
+  clears the register, so a write refused with noresp leaves no register
+  changed (a WEIGHT commit excepted, below).
+- An access that the port passes on although a compute reset began before
+  that edge (a reset too short or too late for the port to refuse the
+  access at edge 1) is refused with noresp, or served normally after the
+  reset when the compute side has left reset before the access reaches it
+  (the third rising ``clk`` edge after ``rst_n`` rises coming no later than
+  the ``ctrl_clk`` edge at which the port passes the access on, the second
+  at which ``reg_req`` is high: always so when ``rst_n`` rose three ``clk``
+  cycles or more before that edge, never when two or fewer). It is never
+  both, and a register write is performed exactly when noresp stays clear.
+- A read served without noresp returns the register's value, even when a
+  compute reset comes after the compute side has answered it. A reset that
+  follows a performed write clears the register as any reset does.
 - A stale request, one that the port had passed on before a compute reset,
   is never performed: after its reset the compute side serves no request
   until it has seen the request low.
