@@ -102,9 +102,21 @@ if {[catch {
     sram_out $macro_clocks {} \
     sram_in  {} $macro_data \
     in2out   [all_inputs -no_clocks] [all_outputs] \
-    all      {} {}]
+    all      {} {} \
+    west_in   [get_ports west_*] $register_data \
+    south_in  [get_ports south_ready] $register_data \
+    reg_in    [get_ports {reg_req reg_we reg_addr* reg_wdata*}] $register_data \
+    east_out  $register_clocks [get_ports east_*] \
+    south_out $register_clocks [get_ports {south_valid south_last south_data*}] \
+    reg_out   $register_clocks [get_ports {reg_ack reg_irq reg_rdata*}]]
   # Not every mode has a path straight from an input to an output.
   set may_be_empty {in2out}
+
+  # PORT GROUPS
+  # The interfaces' own worst paths, for the integration notes. Their
+  # endpoints repeat those of in2reg and reg2out, so they stay out of the
+  # endpoint listing that compares layouts.
+  set port_groups {west_in south_in reg_in east_out south_out reg_out}
 
   set file [open $report w]
   puts $file "Worst $check paths of each group, mode $mode, corner $tag"
@@ -136,7 +148,9 @@ if {[catch {
     set worst ""
     dict for {name end} $ends {
       set slack [get_property $end slack]
-      puts $listing [format "%s %.3f %s" $group $slack [string map {\\ {}} $name]]
+      if {$group ni $port_groups} {
+        puts $listing [format "%s %.3f %s" $group $slack [string map {\\ {}} $name]]
+      }
       if {$slack < $near_limit} { incr near }
       if {$worst eq "" || $slack < [get_property $worst slack]} { set worst $end }
     }
