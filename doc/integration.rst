@@ -11,20 +11,12 @@ the next. Each copy sends its masked spectrum south and has its own register
 port on the north edge.
 
 These notes give what the chip must provide around the block. Figures
-named R08 are from release 1.4's 1.06 GHz layout and F01 from its 1.2 GHz
-layout; R07, R06 and R04 are releases 1.3, 1.2 and 1.1 (records in
-``runs/``). Both grades of release 1.4 have release 1.3's function with
-three corrections at the register port and the south stream (section
-Picking a grade), and release 1.3's outline, pins, port budgets and
-abstract, so either goes where 1.3 stood; the clock insertion, the port
-timing and the power differ by grade.
-
-Release 1.6 (runs R09, F02 and D02) has release 1.5's outlines, pins, port
-budgets and constraints, with the function that the interface now states
-at the register port and in enrollment. Its three layouts are new and
-were signed off against the same bars; their main figures are in the
-README's table and the run record of R09. The figures below that name
-R08, F01 or D01 were not measured again on release 1.6.
+named R09, F02 and D02 are from release 1.6's layouts of the 1.06 GHz
+block, the 1.2 GHz grade and the compact derivative (run record R09 in
+``runs/``). Release 1.6 keeps the outlines, pins, port budgets, constraints
+and abstracts of the releases before it (section Picking a grade), so each
+variant goes where its earlier release stood. The clock insertion, the
+port timing and the power differ by grade and by layout.
 Function, ports and registers are in the specification
 (*Nyeri-TSE specification*) and the interface document
 (*Nyeri-TSE interface*).
@@ -32,20 +24,26 @@ Function, ports and registers are in the specification
 Picking a grade
 ---------------
 
-Both grades are the cell ``nyeri_tse`` with the same LEF abstract (each
-equals release 1.3's, ``make check-lef``), pins, function and register
-map. The chip picks a grade by the files it takes: ``make handoff`` writes
+Both grades are the cell ``nyeri_tse`` with the same LEF abstract, pins,
+function and register map. Each grade's abstract equals the one that a
+build of release 1.5's commit writes (``make check-lef``), which equalled
+release 1.3's. The chip picks a grade by the files it takes: ``make handoff`` writes
 the 1.06 GHz block's files to ``build/handoff`` and ``make handoff
 GRADE=1200`` the 1.2 GHz grade's to ``build/1200/handoff``, each with its
 own GDS, netlist, SPEF, Liberty views and constraints. The 1.2 GHz grade
 meets every 1.06 GHz target as well (setup only gains at 943 ps, and hold
 does not depend on the period), so it can serve a chip that runs either
-clock; its standard cells leak a third more (443 uW against 334 uW at
-SS). The 1.06 GHz block must not run at 833 ps. All four copies of a row
+clock; its standard cells leak two fifths more (452.8 uW against
+323.8 uW at SS, ``make leakage``). The 1.06 GHz block must not run at 833 ps. All four copies of a row
 should be of one grade, since only two copies of one grade have been
 timed side by side.
 
-Release 1.4 changes the function of release 1.3 in three places, found
+Release 1.6 changes the function of release 1.5 in two places.
+ENROLL_FINISH no longer clears the enrollment sums, so only ENROLL_START
+starts a new talker. A register request that rises during a control reset is no longer passed
+to the compute domain before the port has left its reset.
+
+Release 1.4 changed the function of release 1.3 in three places, found
 for the 1.2 GHz grade and serving both:
 
 - A waiting register access to the compute domain is refused only after
@@ -71,7 +69,7 @@ Compact derivative
 that must be shorter. It has the block's RTL, function, register map,
 constraints, pin order and port budgets, and every target of the 1.06 GHz
 block but the outline (specification, section Compact derivative). Figures
-named D01 are from its layout.
+named D02 are from its layout in release 1.6.
 
 The chip picks a variant by the files it takes. ``make handoff
 GRADE=compact`` writes the derivative's files to ``build/compact/handoff``,
@@ -84,7 +82,8 @@ layout. The derivative runs at 943 ps only, like the 1.06 GHz block. All
 four copies of a row should be of one variant, since only two copies of
 one variant have been timed side by side.
 
-The derivative abuts like the block. Its width is 133 times 1.728 um, so a
+The derivative's abstract equals release 1.5's as well (``make check-lef
+GRADE=compact``). The derivative abuts like the block. Its width is 133 times 1.728 um, so a
 copy placed one width east of another continues its sites and vertical
 tracks. Four copies in a row take 919.296 x 153.216 um, at a pitch of
 229.824 um, every copy R0 (N). The core lies 1.080 um inside the die, and
@@ -127,7 +126,7 @@ the rules of section Placing copies in the row hold as they are.
 The full list is the derivative's pin order table (*Pin order of
 nyeri_tse_compact*).
 
-.. list-table:: Clock of the derivative (D01, own clock check)
+.. list-table:: Clock of the derivative (D02, own clock check)
    :header-rows: 1
 
    * - corner
@@ -135,25 +134,26 @@ nyeri_tse_compact*).
      - mean arrival (ps)
      - skew (ps)
    * - SS
-     - 296.2
-     - 247.9
-     - 39.9
+     - 309.5
+     - 269.8
+     - 45.6
    * - TT
-     - 227.6
-     - 195.0
-     - 27.8
+     - 242.7
+     - 211.2
+     - 40.2
    * - FF
-     - 194.1
-     - 167.4
-     - 23.5
+     - 207.6
+     - 180.5
+     - 37.5
 
 The abutment check of two derivative copies on one clock net, timed from
-the derivative's views, gave hop slacks of +481.9 ps (setup) and +204.4 ps
-(hold) at SS and +709.3 ps and +81.9 ps at FF. The chip must keep the skew
-between neighbouring ``clk`` pins, with its own margins, inside 81.9 ps.
+the derivative's views, gave hop slacks of +523.8 ps (setup) and +188.8 ps
+(hold) at SS and +717.7 ps and +80.9 ps at FF. The chip must keep the skew
+between neighbouring ``clk`` pins, with its own margins, inside 80.9 ps.
 
-Port timing on sign-off's parasitics (D01), setup at SS and hold at FF with
-the budgets counted from the mean clock arrival:
+Port timing on the extracted layout (D02, ``make paths GRADE=compact``),
+setup at SS and hold at FF with the budgets counted from the mean clock
+arrival:
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +162,27 @@ the budgets counted from the mean clock arrival:
      - setup (ps)
      - hold (ps)
    * - west inputs
-     - +282.2
-     - +18.9 (all inputs)
+     - +285.2
+     - +22.9
    * - east outputs
-     - +232.1
-     - +36.5 (all outputs)
+     - +313.9
+     - +34.8
    * - ``south_ready``
-     - +19.9
-     -
+     - +11.3
+     - +34.1
    * - south stream outputs
-     - +28.4
-     -
+     - +15.4
+     - +51.2
+   * - register port inputs
+     - +1,808.4
+     - +15.2
+   * - register port outputs
+     - +2,156.3
+     - +75.7
 
 The derivative's supply pins are 21 M7 straps of each rail at the block's
 pitch, from y 1.071 um to the top of its core. With the chip's M8 straps
-placed as in section Power, the sign-off analysis on D01's 30.8 mW
+placed as in section Power, the sign-off analysis on D02's 31.4 mW
 workload at SS (``make feed-pitch GRADE=compact``) gave:
 
 .. list-table::
@@ -188,31 +194,31 @@ workload at SS (``make feed-pitch GRADE=compact``) gave:
      - VSS drop
    * - 20
      - 168, 147
-     - 0.71% (4.5 mV)
-     - 0.41% (2.6 mV)
+     - 0.64% (4.1 mV)
+     - 0.42% (2.7 mV)
    * - 40
      - 84, 84
-     - 0.84% (5.3 mV)
-     - 0.59% (3.7 mV)
+     - 0.80% (5.1 mV)
+     - 0.61% (3.8 mV)
    * - 60
      - 63, 63
-     - 1.01% (6.4 mV)
-     - 1.00% (6.3 mV)
+     - 1.10% (6.9 mV)
+     - 0.97% (6.1 mV)
    * - 80
      - 42, 42
-     - 1.43% (9.0 mV)
      - 1.38% (8.7 mV)
+     - 1.28% (8.1 mV)
    * - 120
      - 42, 42
-     - 1.59% (10.0 mV)
-     - 1.55% (9.8 mV)
+     - 1.61% (10.1 mV)
+     - 1.45% (9.1 mV)
 
 The rule of section Power holds for the derivative as well: chip M8 straps
 at 60 um per rail or closer keep its drop inside the block's 1.5% share
-(80 um does too, at 1.43%, and 120 um does not).
-At one frame every 4 ms the derivative takes 4.72 mW at SS (4.98 mW at TT)
-with the macros' estimates while selected, a frame 3.56 uJ and the idle
-time 4.01 mW (``make power GRADE=compact``), all estimates on the
+(80 um does too, at 1.38%, and 120 um does not).
+At one frame every 4 ms the derivative takes 4.85 mW at SS (5.05 mW at TT)
+with the macros' estimates while selected, a frame 3.68 uJ and the idle
+time 4.11 mW (``make power GRADE=compact``, D02), all estimates on the
 typical-only SRAM views.
 
 Placing copies in the row
@@ -242,7 +248,7 @@ Every copy is placed R0 (N), as the abutment check places them:
   check covers it, so it is not allowed.
 
 The abstract obstructs M1 to M7 over the whole outline, and the layout
-reaches no higher (0 um of wire on M8 and M9 in R04). The chip routes over
+reaches no higher (no wire on M8 and M9 in R09, F02 and D02). The chip routes over
 the block only on M8 and M9, which stay free for its power grid.
 
 The cells and their rails use M1 and M2, the router's signal layers are M2
@@ -323,34 +329,34 @@ and the chip balances its row on these.
      - latest arrival (ps)
      - mean arrival (ps)
      - skew (ps)
-   * - 1.06 GHz (R08), SS
-     - 327.0
-     - 276.3
-     - 39.0
-   * - 1.06 GHz (R08), TT
-     - 254.3
-     - 218.0
-     - 29.3
-   * - 1.06 GHz (R08), FF
-     - 217.1
-     - 187.9
-     - 24.8
-   * - 1.2 GHz (F01), SS
-     - 330.1
-     - 285.1
-     - 40.8
-   * - 1.2 GHz (F01), TT
-     - 257.8
-     - 225.4
-     - 30.2
-   * - 1.2 GHz (F01), FF
-     - 221.8
-     - 194.5
-     - 25.0
+   * - 1.06 GHz (R09), SS
+     - 336.5
+     - 283.4
+     - 42.9
+   * - 1.06 GHz (R09), TT
+     - 260.6
+     - 223.3
+     - 32.1
+   * - 1.06 GHz (R09), FF
+     - 223.1
+     - 192.1
+     - 28.6
+   * - 1.2 GHz (F02), SS
+     - 343.2
+     - 290.9
+     - 47.0
+   * - 1.2 GHz (F02), TT
+     - 267.8
+     - 229.8
+     - 35.7
+   * - 1.2 GHz (F02), FF
+     - 230.6
+     - 198.1
+     - 30.1
 
 Each grade's tree is built on its own placement, so the two grades'
 insertions differ by a few ps, and a row of one grade is balanced on that
-grade's figures. Release 1.3 (R07) read 334.6, 287.6 and 31.9 ps at SS.
+grade's figures.
 
 Every copy has the same tree, so the copies' registers are balanced when the
 chip's tree reaches the four ``clk`` pins at the same time. Any skew between
@@ -364,22 +370,22 @@ from that grade's views, gave these hop slacks:
    * - grade, corner
      - setup (ps)
      - hold (ps)
-   * - 1.06 GHz (R08), SS
-     - +476.9
-     - +223.1
-   * - 1.06 GHz (R08), FF
-     - +703.3
-     - +92.5
-   * - 1.2 GHz (F01), SS
-     - +335.9
-     - +211.5
-   * - 1.2 GHz (F01), FF
-     - +578.4
-     - +87.5
+   * - 1.06 GHz (R09), SS
+     - +462.6
+     - +241.3
+   * - 1.06 GHz (R09), FF
+     - +695.0
+     - +105.2
+   * - 1.2 GHz (F02), SS
+     - +390.6
+     - +209.7
+   * - 1.2 GHz (F02), FF
+     - +598.3
+     - +87.8
 
 The chip must keep the skew between neighbouring ``clk`` pins, with its own
-margins, inside the FF hold slack of its grade, 92.5 ps (1.06 GHz) or
-87.5 ps (1.2 GHz).
+margins, inside the FF hold slack of its grade, 105.2 ps (1.06 GHz) or
+87.8 ps (1.2 GHz).
 
 The views store delays and clock latency without derates (their setup and
 hold checks carry the block's derates). At the top the chip propagates its
@@ -403,37 +409,47 @@ Port timing
 The port budgets are the same in both grades (west inputs and east outputs
 380 ps outside the block, the south stream 520 ps each way, the register
 port 2,250 ps), so the part inside the block has 110 ps less at 833 ps.
-Worst slack on sign-off's parasitics, setup at SS and hold at FF, with the
-budgets counted from the mean clock arrival:
+Worst slack on the extracted layout (``make paths``), setup at SS and hold
+at FF, with the budgets counted from the mean clock arrival:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - R08 setup (ps)
-     - F01 setup (ps)
-     - R08 hold (ps)
-     - F01 hold (ps)
+     - R09 setup (ps)
+     - F02 setup (ps)
+     - R09 hold (ps)
+     - F02 hold (ps)
    * - west inputs
-     - +251.3
-     - +96.4
-     - +23.6 (all inputs)
-     - +12.3 (all inputs)
+     - +240.0
+     - +179.4
+     - +41.9
+     - +21.6
    * - east outputs
-     - +295.2
-     - +177.3
-     - +33.0 (all outputs)
-     - +30.9 (all outputs)
+     - +270.1
+     - +170.6
+     - +33.7
+     - +39.0
    * - ``south_ready``
-     - +13.1
-     - +13.3
-     -
-     -
+     - +12.7
+     - +12.5
+     - +34.3
+     - +21.6
    * - south stream outputs
-     - +14.5
-     - +11.9
-     -
-     -
+     - +11.5
+     - +12.7
+     - +55.9
+     - +57.2
+   * - register port inputs
+     - +1,856.3
+     - +1,643.8
+     - +18.2
+     - +25.9
+   * - register port outputs
+     - +2,075.2
+     - +1,942.5
+     - +83.5
+     - +78.3
 
 The south stream keeps the least margin: ``south_ready`` reaches the output
 slots and the sequencer's frame end, and the outputs pass the slots' 2:1
@@ -471,9 +487,11 @@ without a register:
      - ``reg_ack``, ``reg_irq``, ``reg_rdata[31:0]``
 
 These 35 arcs stand in the views as combinational arcs. The chip times them
-as asynchronous paths and gives them no clock relation. The slowest is
-``rst_n`` to ``south_valid``: in the SS view of R04 it takes 380 ps with
-the sharpest input and 590 ps at the table's heaviest load.
+as asynchronous paths and gives them no clock relation. In the SS views
+they take from 228 ps, with the sharpest input and the lightest load, to
+922 ps at the tables' slowest input and heaviest load. The slowest arc is
+``rst_n`` to ``south_valid`` in R09 (850 ps) and ``ctrl_rst_n`` to
+``reg_rdata`` in F02 (922 ps) and D02 (787 ps).
 
 Register port
 -------------
@@ -497,7 +515,7 @@ Latency
 -------
 
 A bin on the west pins leaves on the east pins exactly 3 ``clk`` cycles
-later (bench run ``workload``, R04). The east pins of one copy feed the west
+later (bench run ``workload``). The east pins of one copy feed the west
 register of the next without a register between, so copy ``n`` (1 to 4)
 sees a bin 3 (n - 1) cycles after the first, and the stream leaves the
 fourth copy 12 cycles after it entered the first. The west stream has no
@@ -526,27 +544,26 @@ files (``nyeri_tse.scan_chains.txt``).
      - clock
      - flip-flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 3
+   * - 0 to 5
      - ``clk``
-     - 1,693
-     - inverted
-   * - 1, 2, 4, 5, 6
-     - ``clk``
-     - 1,694
+     - 1,700
      - true
+   * - 6
+     - ``clk``
+     - 1,701
+     - inverted
    * - 7
      - ``ctrl_clk``
-     - 86
-     - true
+     - 89
+     - inverted
 
 During test ``test_mode`` is held high, which bypasses the reset
 synchronizers. ``scan_en`` high selects shift and enables every clock gate.
 Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``,
 so it stays low in functional mode. The shift constraints clock both domains
-at 10 ns from one tester timing set and time ``scan_en`` into both. In R04
-shift mode has +376.2 ps setup at SS and +11.8 ps hold at FF (R03:
-+1,093.7 ps; the leakage recovery moved the scan enable's buffers, which
-had microseconds of slack, to RVT).
+at 10 ns from one tester timing set and time ``scan_en`` into both. Shift
+mode has +938.1 ps of setup at SS and +7.9 ps of hold at FF in R09
+(+821.5 and +10.4 ps in F02, +848.0 and +11.8 ps in D02, ``make paths``).
 
 The kit's scan flip-flops have only an inverted output, and each QN drives
 the next flip-flop's scan input, so the data inverts at every flip-flop. The
@@ -554,10 +571,11 @@ QN of the flip-flop at position ``p`` (0 next to ``scan_in``) carries the
 shifted bit inverted ``p + 1`` times, and a chain of odd length delivers its
 stream inverted at ``scan_out``. The pattern tool must apply this inversion,
 with the positions from the chain file, when it maps a pattern onto
-flip-flop states, and the tester must compare chains 0 and 3 against
-inverted data. The scan shift
-check applies exactly this rule to the routed netlist and passed on all
-eight chains in R04.
+flip-flop states, and the tester must compare chains 6 and 7 against
+inverted data. The chain lengths are the same in R09, F02 and D02, and
+the order differs with each layout's placement. The scan shift check
+applies exactly this rule to the routed netlist and passed on all eight
+chains of each.
 
 Power
 -----
@@ -571,9 +589,9 @@ The chip's grid must run horizontal M8 straps across these M7 straps, with
 vias at every crossing. The drop analysis assumes one M8 strap of each rail
 every 20 um, VDD at y = 10 um plus multiples of 20 um and VSS 10 um above,
 which gives 216 VDD and 192 VSS feed points. With that grid the static
-drop at SS is at most 0.59% (3.7 mV) in R08 and 0.75% (4.7 mV) in F01,
-against the 3% limit per rail, for 31.4 and 33.4 mW in the workload, of
-which 17.4 and 17.5 mW are the macros (15 mW of them the specification's
+drop at SS is at most 0.67% (4.2 mV) in R09 and 0.83% (5.2 mV) in F02,
+against the 3% limit per rail, for 31.2 and 33.8 mW in the workload, of
+which 17.4 and 17.6 mW are the macros (15 mW of them the specification's
 estimates).
 
 The block's drop and the chip's drop add, so the 3% per rail is shared
@@ -581,7 +599,7 @@ out between the levels. We take 1.5% per rail for the block, from the M8
 crossings down to the cells, and leave 1.5% to the chip, from its bumps
 down to the M8 straps over the block. The same sign-off analysis at wider
 chip pitches, with the feed points placed as above (``make feed-pitch``,
-on release 1.3's R07 layout and its 31.2 mW workload at SS), gave:
+on R09 and its 31.2 mW workload at SS), gave:
 
 .. list-table::
    :header-rows: 1
@@ -592,42 +610,42 @@ on release 1.3's R07 layout and its 31.2 mW workload at SS), gave:
      - VSS drop
    * - 20
      - 216, 192
-     - 0.53% (3.4 mV)
-     - 0.62% (3.9 mV)
+     - 0.67% (4.2 mV)
+     - 0.63% (4.0 mV)
    * - 40
      - 120, 96
-     - 0.60% (3.8 mV)
-     - 0.92% (5.8 mV)
+     - 0.73% (4.6 mV)
+     - 0.99% (6.2 mV)
    * - 60
      - 72, 72
-     - 1.05% (6.6 mV)
-     - 1.11% (7.0 mV)
+     - 1.30% (8.2 mV)
+     - 1.16% (7.3 mV)
    * - 80
      - 72, 48
-     - 1.14% (7.2 mV)
-     - 1.52% (9.6 mV)
+     - 1.16% (7.3 mV)
+     - 1.61% (10.1 mV)
    * - 120
      - 48, 48
-     - 1.64% (10.4 mV)
-     - 1.69% (10.6 mV)
+     - 1.50% (9.5 mV)
+     - 1.39% (8.8 mV)
 
 The chip's M8 straps must therefore run at 60 um per rail or closer over
-the block, which keeps its drop at 1.11% at most. The drop depends on where
-the straps fall as well as on their pitch, and every pitch analysed keeps
-the block alone inside the full 3%. On F01 (``make feed-pitch GRADE=1200``,
-33.4 mW workload) the worst rail drops 0.75%, 0.96%, 1.16%, 1.65% and
-2.09% at 20, 40, 60, 80 and 120 um, so 60 um or closer also holds the
-1.2 GHz grade inside the block's 1.5% share. ``make feed-pitch`` was not
-run on R08. A chip grid with another pitch, or
-with straps placed otherwise, must be analysed again.
+the block, which keeps its drop at 1.30% at most. The drop depends on where
+the straps fall as well as on their pitch (80 um drops more than 120 um
+here), and every pitch analysed keeps the block alone inside the full 3%.
+On F02 (``make feed-pitch GRADE=1200``, 33.8 mW workload) the worst rail
+drops 0.83%, 1.11%, 1.33%, 1.76% and 1.98% at 20, 40, 60, 80 and 120 um,
+so 60 um or closer also holds the 1.2 GHz grade inside the block's 1.5%
+share. A chip grid with another pitch, or with straps placed otherwise,
+must be analysed again.
 
 Power at the frame rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The headset runs one frame every 4 ms, and the block idles in between with
 its clocks running. A frame takes 173.4 us at 943 ps and 153.2 us at
-833 ps. ``make power`` measures both windows on the routed layout (R04
-record, section Power at the frame rate, for the method):
+833 ps. ``make power`` measures both windows on the routed layout (the
+method is in the R04 record, section Power at the frame rate):
 
 .. list-table::
    :header-rows: 1
@@ -636,36 +654,36 @@ record, section Power at the frame rate, for the method):
      - frame energy (uJ)
      - idle power (mW)
      - average at one frame every 4 ms (mW)
-   * - 1.06 GHz (R08), SS, sign-off's power check (estimates in every cycle)
-     - 6.020
-     - 19.292
-     - 19.961
-   * - 1.06 GHz (R08), SS, macro estimates only while selected
-     - 3.678
-     - 4.292
-     - 5.026
-   * - 1.06 GHz (R08), TT, macro estimates only while selected
-     - 4.290
-     - 4.400
-     - 5.282
-   * - 1.2 GHz (F01), SS, sign-off's power check
-     - 5.757
-     - 19.728
-     - 20.412
-   * - 1.2 GHz (F01), SS, macro estimates only while selected
-     - 3.688
-     - 4.728
-     - 5.469
-   * - 1.2 GHz (F01), TT, macro estimates only while selected
-     - 4.294
-     - 4.784
-     - 5.675
+   * - 1.06 GHz (R09), SS, sign-off's power check (estimates in every cycle)
+     - 5.970
+     - 19.162
+     - 19.824
+   * - 1.06 GHz (R09), SS, macro estimates only while selected
+     - 3.628
+     - 4.162
+     - 4.888
+   * - 1.06 GHz (R09), TT, macro estimates only while selected
+     - 4.240
+     - 4.279
+     - 5.154
+   * - 1.2 GHz (F02), SS, sign-off's power check
+     - 5.825
+     - 19.847
+     - 20.543
+   * - 1.2 GHz (F02), SS, macro estimates only while selected
+     - 3.756
+     - 4.847
+     - 5.600
+   * - 1.2 GHz (F02), TT, macro estimates only while selected
+     - 4.371
+     - 4.909
+     - 5.814
 
 A frame costs about the same energy at either period, and the faster clock
 adds its share of idle power (clock trunk and the registers that keep
 working between frames) and the 1.2 GHz grade's higher leakage. The
-standard cells leak 334.1 uW at SS and 43.6 uW at TT in R08, 443.4 uW and
-59.9 uW in F01 (``make leakage``), and the SRAM views 1,031 uW at both, a
+standard cells leak 323.8 uW at SS and 41.2 uW at TT in R09, 452.8 uW and
+60.9 uW in F02 (``make leakage``), and the SRAM views 1,031 uW at both, a
 figure from typical-only views that is likely low at SS.
 
 All power figures rest on the typical-only SRAM views plus the
@@ -673,7 +691,7 @@ specification's estimates of 2.5, 1.5 and 1.0 mW for each 256 x 256,
 256 x 128 and 256 x 64 macro, added to the macros' own Liberty power, and
 are estimates. A copy holds four, two and two of them, so 15 mW of each
 copy's workload figure is estimated. A row of four copies draws about
-126 mW (1.06 GHz) or 134 mW (1.2 GHz) in the workload as sign-off counts
+125 mW (1.06 GHz) or 135 mW (1.2 GHz) in the workload as sign-off counts
 it, and about 20 mW or 22 mW on average at the frame rate with the
 estimates counted only while selected.
 
@@ -682,8 +700,8 @@ Spare cells
 
 The base layers carry 52 clusters of 20 RVT spare cells, so that a later
 change of function can be made in the metal layers alone (the
-specification, section Spare cells). In release 1.3 all 1,040 are free
-(R07, ``scripts/spare_report.tcl``):
+specification, section Spare cells). In R09, F02 and D02 all 1,040 are
+free (``scripts/spare_report.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -777,8 +795,8 @@ order table.
      - func
      - the corner's parasitics and the functional constraints without the
        driving cell, one session a corner. No derates, SRAM views
-       typical-only. With the shift views, within 1.04 ps (R08) and
-       1.02 ps (F01) of the block's own timing
+       typical-only. With the shift views, within 1.20 ps (R09), 1.13 ps
+       (F02) and 1.23 ps (D02) of the block's own timing
    * - ``nyeri_tse_shift_{ss,tt,ff}.lib``
      - one each
      - shift
@@ -802,5 +820,6 @@ by name (``-reference_pin``), since the clock path that it shares with the
 launching register cannot be given as a number, so these files suit timing
 of the block with its routed netlist and not a chip-level run that lacks
 it. With these files the block times exactly as with the project's
-constraints, in both modes at SS, TT and FF (378,447 slacks, largest
-difference 0.001 ps, R04).
+constraints, in both modes at SS, TT and FF (380,355, 380,247 and 380,625
+slacks in R09, F02 and D02, largest difference 0.001 ps, ``make
+check-sdc``).

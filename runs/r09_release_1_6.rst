@@ -158,7 +158,55 @@ faults check caught every planted fault, ``period_from_environment`` among
 them on F02 (``SDC FAIL``). The eleven bench runs took 78 s in sign-off's
 simulator (82 s in D02's run alone).
 
-Not run on release 1.6: ``make power`` at the frame rate, ``make
+Not run with the release sign-off: ``make power`` at the frame rate, ``make
 feed-pitch``, further DRC draws, ``make check-lef`` against an earlier
 build (the outline and pins are held by the pin and hand-off checks), and
 the long enrollment bench outside sign-off's extra bench.
+
+After the release
+-----------------
+
+The clean clone's three layouts of d30e458 then served the reports behind
+the integration notes and the specification's path classes, with the
+commands below. None of them changes a layout file.
+
+- ``make power`` and ``make feed-pitch`` for each configuration (sign-off's
+  power and drop checks on the windows and feed points that they write).
+- ``make paths`` with the port groups added to the path report (commit
+  51ed62d, copied into the clone), ``make leakage`` and ``make
+  path-classes`` for both grades.
+- ``make check-lef`` for each configuration against the abstracts that a
+  clean clone of release 1.5 (8413b80) built at eight threads::
+
+    LEF PASS the abstract equals the base's: 209 pins, outline and obstructions
+
+  for the 1.06 GHz block, the 1.2 GHz grade and the derivative alike.
+
+.. list-table:: Reports after the release
+   :header-rows: 1
+
+   * - report
+     - R09
+     - F02
+     - D02
+   * - frame rate, SS, estimates while selected (mW)
+     - 4.888
+     - 5.600
+     - 4.846
+   * - worst rail drop, chip M8 at 60 / 80 / 120 um (%)
+     - 1.30 / 1.61 / 1.50
+     - 1.33 / 1.76 / 1.98
+     - 1.10 / 1.38 / 1.61
+   * - ``south_ready`` and south output setup at SS (ps)
+     - +12.7, +11.5
+     - +12.5, +12.7
+     - +11.3, +15.4
+   * - west input and east output hold at FF (ps)
+     - +41.9, +33.7
+     - +21.6, +39.0
+     - +22.9, +34.8
+
+At 80 um R09's VSS rail drops 1.61%, over the block's 1.5% share, and at
+120 um 1.50%, so the rule of 60 um or closer stands for every
+configuration. Further DRC draws and the long enrollment bench were not
+run.
