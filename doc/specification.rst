@@ -721,7 +721,7 @@ the OCV spread of the whole tree. In the trial (run T01) an input from
 55 ps and 31 ps. The classes below follow the
 pipeline above, with the enables of the clock gates, the SRAM inputs and
 the control units beside it. Figures are setup slack at SS on sign-off's
-parasitics, on the two grades' layouts of release 1.4 (``make
+parasitics, on the two grades' layouts of release 1.6 (``make
 path-classes``), after the leakage recovery, which spends slack down to
 its floor of 11 ps on every class that holds logic. The SRAM rows rest on
 the typical-only macro views and are estimates.
@@ -731,80 +731,80 @@ the typical-only macro views and are estimates.
 
    * - class
      - path
-     - 943 ps, R08
-     - 833 ps, F01
+     - 943 ps, R09
+     - 833 ps, F02
    * - weight SRAM read (estimate)
      - weight macro to the row register beside it
-     - 555.8
-     - 443.2
+     - 556.1
+     - 415.7
    * - other SRAM reads (estimate)
      - activation and aux macros to the sequencer's line buffer
-     - 147.0
-     - 85.0
+     - 195.7
+     - 47.6
    * - slice select
      - row register, 4:1 select, lane weight register
-     - 731.8
-     - 587.3
+     - 673.2
+     - 575.2
    * - activation broadcast
      - broadcast root to the group and lane registers
-     - 421.0
-     - 300.1
+     - 382.0
+     - 290.5
    * - lane multiply
      - weight and activation registers to the product register (8 x 8)
-     - 11.0
+     - 11.1
      - 11.0
    * - saturating accumulate
      - product register to the 24-bit accumulator
-     - 11.1
-     - 11.7
+     - 16.2
+     - 11.3
    * - conditioning
      - carry-save pair to the rounded result
-     - 11.2
-     - 11.1
+     - 11.0
+     - 11.0
    * - gate lanes
      - gate unit stages
      - 11.2
-     - 11.1
+     - 11.0
    * - mask lanes
      - bin times mask into the product register
      - 11.6
      - 11.1
    * - sequencer
      - layer and loop state
-     - 12.3
-     - 11.5
+     - 12.4
+     - 12.1
    * - embedding unit
      - square root and reciprocal
-     - 11.2
+     - 11.1
      - 11.2
    * - SRAM inputs (estimate)
      - address, data and enables into the macros
-     - 32.1
-     - 16.0
+     - 21.9
+     - 23.0
    * - clock-gate enables
      - enable of a gate or gate copy at its tap
-     - 24.6
-     - 17.7
+     - 23.6
+     - 15.3
    * - pass-through
      - middle register to the east register
-     - 537.9
-     - 603.8
+     - 626.7
+     - 460.3
    * - west input
      - 380 ps outside
-     - 251.3
-     - 96.4
+     - 240.0
+     - 179.4
    * - east output
      - 380 ps outside
-     - 295.2
-     - 177.3
+     - 270.1
+     - 170.6
    * - south input
      - 520 ps outside
-     - 13.1
-     - 13.3
+     - 12.7
+     - 12.5
    * - south output
      - 520 ps outside
-     - 14.5
-     - 11.9
+     - 11.5
+     - 12.7
 
 A clock gate's enable is captured at the gate, whose clock arrives about
 150 ps before the registers' below it, so an enable path has about 150 ps
@@ -861,17 +861,17 @@ Synthesis maps to LVT and SLVT as for the 1.06 GHz block, and the repairs
 size within all three flavours. The trial's placement held 7.3% SLVT of
 59,642 cells (run T02), and the leakage recovery then moves cells with
 slack to higher flavours with the same guard bands (10 ps of setup at SS
-and 5 ps of hold at FF at sign-off). F01 keeps 4.6% SLVT of 65,459 cells
-and 9.9% LVT, against 3.2% and 6.3% in R08, and its cells leak 443 uW at
-SS against 334 uW. SLVT stays under the 25% bar with room to spare, so no
+and 5 ps of hold at FF at sign-off). F02 keeps 4.5% SLVT of 66,586 cells
+and 11.7% LVT, against 2.9% and 8.1% in R09, and its cells leak 453 uW at
+SS against 324 uW. SLVT stays under the 25% bar with room to spare, so no
 flavour is barred.
 
 The clock tree is the 1.06 GHz block's: the same trunk, taps, gate copies
 and balancing. Insertion delay and skew do not depend on the period, but
 the tree is built again on each grade's placement, and release 1.3 kept
 only 15.4 ps of the 350-ps target, so the own clock check measures both
-targets on each grade's routed layout: 330.1 ps and 40.8 ps at SS in F01,
-327.0 ps and 39.0 ps in R08. A faster tree would shrink the OCV
+targets on each grade's routed layout: 343.2 ps and 47.0 ps at SS in F02,
+336.5 ps and 42.9 ps in R09. A faster tree would shrink the OCV
 spread that the port paths carry (about a fifth of the insertion delay),
 but the south stream closes without it.
 
@@ -884,8 +884,8 @@ not make the hop between two abutted instances: two paths at their budgets
 would need 846 ps against the 803 ps that the period leaves. The hop is met
 because both paths are short, a register and the pin buffer on each side.
 The abutment check times the hop from the timing views of two fast
-instances: +335.9 ps of setup at SS and +87.5 ps of hold at FF in F01
-(R08: +476.9 and +92.5 ps).
+instances: +390.6 ps of setup at SS and +87.8 ps of hold at FF in F02
+(R09: +462.6 and +105.2 ps).
 
 Floorplan
 ---------
