@@ -552,18 +552,22 @@ module nyeri_tse_tb;
   int ready_percent = 50;
   int ready_budget = 0;
   int burst_left = 0;
+  int unsigned ready_state;                 // set from seed
 
+  // The pattern comes from its own generator, because a reseed of $urandom
+  // reaches one process in some simulators and every process in others.
   always @(negedge clk) begin
+    ready_state = ready_state * 1664525 + 1013904223;
     case (ready_mode)
       READY_HIGH:   south_ready = 1'b1;
       READY_LOW:    south_ready = 1'b0;
-      READY_RANDOM: south_ready = ($urandom_range(99) < ready_percent);
+      READY_RANDOM: south_ready = (ready_state[31:16] % 100 < ready_percent);
       READY_TOGGLE: south_ready = !south_ready;
       READY_UNTIL:  south_ready = (frame_transfers < ready_budget);
       default: begin
         if (burst_left == 0) begin
           south_ready = !south_ready;
-          burst_left = south_ready ? $urandom_range(40, 1) : $urandom_range(60, 1);
+          burst_left = 1 + ready_state[31:16] % (south_ready ? 40 : 60);
         end
         burst_left--;
       end
@@ -2868,6 +2872,7 @@ module nyeri_tse_tb;
     void'($value$plusargs("cases=%s", case_root));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    ready_state = seed;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     foreach (layer_model[index])
