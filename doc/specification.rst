@@ -503,11 +503,13 @@ Reset of the compute domain alone
   pulse lasts at most about 6 ``ctrl_clk`` cycles at either grade's period,
   and the compute side serves no request that was high when it left reset,
   so a request that it will not serve sees ``compute_up`` low until the
-  port drops it. An access whose ``reg_req`` is high during a compute reset
-  is therefore refused with noresp, or, when the compute side has left its
-  reset before the access reaches it, served normally after the reset. It
-  is never both. The interface document gives the cycles (section Requests
-  that meet).
+  port drops it. An access that the port passes on although a compute
+  reset began before that edge is therefore refused with noresp, or, when
+  the compute side has left its reset before the access reaches it, served
+  normally after the reset, never both. A write that the compute side has
+  already performed when a later reset falls is refused with noresp, and
+  the reset clears the register (a WEIGHT commit excepted). The interface
+  document gives the cycles (section Requests that meet).
 
   The 7-cycle rule rests on the grades' clock periods. At other clock
   ratios only "served or refused, never both" holds. With ``clk`` at 6 to
