@@ -208,5 +208,32 @@ commands below. None of them changes a layout file.
 
 At 80 um R09's VSS rail drops 1.61%, over the block's 1.5% share, and at
 120 um 1.50%, so the rule of 60 um or closer stands for every
-configuration. Further DRC draws and the long enrollment bench were not
-run.
+configuration.
+
+Three further DRC draws of each layout, each its own run (``signoff run
+--only drc --seed N``, own output folder), all passed with no violation:
+
+.. list-table:: DRC draws after the release (markers in rules that stock blocks break too, not judged)
+   :header-rows: 1
+
+   * - seed
+     - R09 (98 of 486 windows)
+     - F02 (98 of 486)
+     - D02 (74 of 368)
+   * - 1
+     - PASS, 49,083 in 15 rules
+     - PASS, 51,654 in 15 rules
+     - PASS, 37,429 in 13 rules
+   * - 2
+     - PASS, 49,677 in 14 rules
+     - PASS, 50,231 in 15 rules
+     - PASS, 38,955 in 15 rules
+   * - 3
+     - PASS, 48,596 in 14 rules
+     - PASS, 48,119 in 14 rules
+     - PASS, 38,223 in 14 rules
+
+With the release's own draw, each layout has had four draws of about a
+fifth of its windows. Draws may overlap, so together they read at most
+four fifths of the die.
+The long enrollment bench was not run outside sign-off's extra bench.
