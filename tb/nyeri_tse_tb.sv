@@ -366,8 +366,10 @@ module nyeri_tse_tb;
   west_item_t west_queue [$];
   int         west_tag = TAG_NONE;          // tag of the bin on the west inputs
   longint     west_driven = 0;              // items taken from the queue
-  bit         idle_last_random = 1'b1;
+  longint unsigned idle_state;              // set from seed
 
+  // Idle values come from a generator of their own, seeded like the
+  // south_ready driver's, so that they follow +seed in every simulator.
   always @(negedge clk) begin
     west_item_t item;
     if (west_queue.size() > 0) begin
@@ -378,9 +380,10 @@ module nyeri_tse_tb;
       west_tag = item.tag;
       west_driven++;
     end else begin
+      idle_state = idle_state * 64'd6364136223846793005 + 64'd1442695040888963407;
       west_valid = 1'b0;
-      west_last = idle_last_random ? 1'($urandom) : 1'b0;
-      west_data = $urandom;
+      west_last = idle_state[31];
+      west_data = idle_state[63:32];
       west_tag = TAG_NONE;
     end
   end
@@ -2873,6 +2876,7 @@ module nyeri_tse_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     ready_state = seed;
+    idle_state = seed;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     foreach (layer_model[index])
